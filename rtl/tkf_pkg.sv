@@ -8,6 +8,10 @@ package tkf_pkg;
   localparam int HEAP_NODES = 511;
   localparam int QUERY_ROWS_MAX = 64;
 
+  // carry-save rows from S3 to S4
+  localparam int CSA_ROWS = 4;
+  localparam int CSA_BITS = $clog2(LANES) + 16;
+
   // widths
   localparam int BEAT_BITS = 256;
   localparam int CMD_BITS = 128;
@@ -21,7 +25,7 @@ package tkf_pkg;
     logic [INDEX_BITS-1:0] index;
   } entry_t;
 
-  localparam entry_t EMPTY_ENTRY = '{score: 32'h8000_0000, index: 32'h0000_0000};
+  localparam entry_t EMPTY_ENTRY = {32'h8000_0000, 32'h0000_0000};
 
   // command opcodes
   localparam logic [3:0] OP_QUERY_LOAD = 4'h1;

@@ -1,0 +1,67 @@
+Levanzo-TKF integration notes
+=============================
+
+Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. The hand-off
+contains the GDS, the LEF, Liberty models at SS and FF, the netlist with its SPEF, the SDC of each mode and the
+power reports of the three activity runs. Ports, formats and registers are specified in the interface document,
+and clocks, resets, floorplan and budgets in the specification.
+
+Result and command ports
+------------------------
+
+``res_ready`` must never wait for ``cmd_ready``. A query load or a scan descriptor can wait at the command port
+until the running scan has drained, and the drain waits for ``res_ready``. A host that stops reading results until
+its commands are accepted therefore deadlocks the block. The host must accept result beats independently of the
+state of the command port, although it may still hold ``res_ready`` low for any length of time.
+
+The host must not send the data beats of a query load whose header has an illegal row count, because they would be
+decoded as commands.
+
+Clocks and resets
+-----------------
+
+``clk`` (0.941 ns) and ``clk_ring`` (5.0 ns) are asynchronous, and both must run while either reset is asserted.
+``rst_n`` and ``rst_ring_n`` may be asserted and released at any time, because each passes a two-flop synchronizer
+inside the block. Each must be held low for at least its minimum length in cycles of both clocks, as given under
+Resets in the specification. Either domain can be reset alone, and when both are reset together their order of
+release is free.
+
+After ``rst_n`` the block clears its heap banks for about 256 cycles and holds the stream off meanwhile. A query
+must be loaded again before the next scan. After ``rst_ring_n`` the ring master must wait before it sends the first
+word, as stated under Resets at the ports in the interface document.
+
+Register ring
+-------------
+
+``ring_node_id`` is a static strap. It must be unique on the ring, stable before ``rst_ring_n`` is released, and
+never change while the ring runs. It is timed as a ring input with 2.0 ns outside, like the other ring ports.
+
+The node holds one request at a time. The ring master must wait for the answer to each request before it sends the
+next one to the same node, and must treat a missing answer after a ring reset as lost.
+
+Port timing and placement
+-------------------------
+
+The outside delays of the interface document count from the mean clock arrival at the block's registers, with a
+``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The vector stream pins lie on the bottom long
+edge, which faces the DRAM controller, and the command, ring and result pins on the top long edge. ``clk`` and
+``rst_n`` are on the left short edge, and the scan ports on both short edges.
+
+The block's supply pins are on M9. Inside the block M8 and M9 carry only power, and signals use M2 to M7. The
+static drop of 2% on each rail is the block's own share, so the chip grid that feeds the M9 pins adds its drop on
+top of it.
+
+Test
+----
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0, and ``scan_out`` may be left open.
+For test, the modes ``func``, ``capture`` and ``shift`` are set by ``scan_en`` and ``test_mode`` as listed under
+Modes and scan in the specification. The eight chains are shifted at 100 MHz on both clocks, chains 0 to 6 on
+``clk`` and chain 7 on ``clk_ring``. With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
+``rst_ring_n`` straight through, so the tester controls both resets directly.
+
+Simulation
+----------
+
+A chip-level simulation must use the project's models of ``fakeram7_64x256`` and ``fakeram_256x128`` (in
+``sim/``). The kit ships no model of the first, and its model of the second ORs each write into the old word.

@@ -1,0 +1,591 @@
+Levanzo-TKF interface
+=====================
+
+Levanzo-TKF is driven over four interfaces. Vectors arrive on a 256-bit stream from the DRAM controller, queries
+and scan descriptors on a 128-bit command port, and candidates leave on a 64-bit result stream. These three run on
+``clk`` with valid/ready handshakes, and a transfer takes place in each cycle in which valid and ready are both
+high. Control and status registers are reached over the chip's 16-bit register ring on ``clk_ring``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 11 16 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Outside delay
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 0.941 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - asynchronous
+     - core reset, active low
+   * - ``vec_data``
+     - in
+     - 256
+     - ``clk``
+     - 612 ps
+     - vector beat
+   * - ``vec_valid``
+     - in
+     - 1
+     - ``clk``
+     - 612 ps
+     - beat offered
+   * - ``vec_ready``
+     - out
+     - 1
+     - ``clk``
+     - 612 ps
+     - beat accepted
+   * - ``cmd_data``
+     - in
+     - 128
+     - ``clk``
+     - 423 ps
+     - command beat
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - 423 ps
+     - command beat offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     - 423 ps
+     - command beat accepted
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - 376 ps
+     - candidate or trailer beat
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - 376 ps
+     - 1 on the trailer beat
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - 376 ps
+     - result beat offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - 376 ps
+     - result beat accepted
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     -
+     - ring clock, 5.0 ns, asynchronous to ``clk``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - ``clk_ring``
+     - asynchronous
+     - ring reset, active low
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``clk_ring``
+     - 2.0 ns
+     - ring word in
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - 2.0 ns
+     - ring word in is valid
+   * - ``ring_node_id``
+     - in
+     - 6
+     - ``clk_ring``
+     - 2.0 ns
+     - ring address of this node, a static strap
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``clk_ring``
+     - 2.0 ns
+     - ring word out
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - 2.0 ns
+     - ring word out is valid
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - static in each mode
+     - test enable of all clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static in each mode
+     - bypass of the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``clk_ring``
+     - 30% of the period
+     - chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``clk_ring``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``clk_ring``
+     - 30% of the period
+     - chain outputs, tied low in the RTL until the chains are stitched
+
+The outside delay is the part of the period spent outside the block, for inputs and outputs alike, counted from
+the mean clock arrival at the block's registers. The inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the outputs
+drive 10 fF. The scan ports are timed on the clock of their chain, with 3.0 ns outside in ``shift``. Each output
+comes from a flop, at most through an AND with the inverted synchronized reset, so no
+path runs from an input to an output through logic alone.
+
+Vector stream
+-------------
+
+Beat k of a vector holds elements 32k to 32k+31, with element 32k+j as a signed INT8 in ``vec_data[8j+7:8j]``. A
+scan with N vectors of B beats takes exactly N x B beats, vector after vector. The port carries no vector marker,
+so vector boundaries follow from the beat count alone.
+
+``vec_ready`` is high only while a scan is streaming (its descriptor is running and not all last beats of its vectors
+have been accepted), the post-reset clear has finished, ``CONTROL.PAUSE`` is 0 and the candidate queue has room under the
+credit rule of the specification. The engine takes a beat in each cycle in which ``vec_valid`` and ``vec_ready``
+are both high, and it places no other rule on ``vec_valid``. ``vec_ready`` can fall without a transfer. Beats
+offered outside a scan wait until the next scan streams.
+
+With 128-dimension vectors, 32 lanes and at most one vector in four passing the filter, ``vec_ready`` stays high
+through the scan. With 16 lanes it is high at most every second cycle.
+
+Commands
+--------
+
+A command beat is 128 bits, and the opcode is in ``cmd_data[127:124]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Opcode
+     - Command
+     - Beats
+   * - ``4'h1``
+     - query load
+     - a header, then 2 x ROWS data beats
+   * - ``4'h2``
+     - scan descriptor
+     - one beat
+   * - any other
+     - none
+     - the beat is consumed alone, ``ERROR.BAD_OPCODE`` is set and no result is produced
+
+Query load
+~~~~~~~~~~
+
+.. list-table:: Query load header
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Bits
+     - Field
+     - Legal range
+     - Meaning
+   * - 127:124
+     - opcode
+     - ``4'h1``
+     -
+   * - 6:0
+     - ROWS
+     - 2 to 64
+     - query rows, D/32
+   * - all others
+     - reserved
+     -
+     - ignored
+
+Data beat 2k carries bits 127:0 of query row k, and data beat 2k+1 carries bits 255:128. Element 32k+j of the query
+is in row bits [8j+7:8j], as in a vector beat. The data beats carry no opcode. Rows are written in order from 0 to
+ROWS-1, each in the cycle after its second beat, and ``QUERY_ROWS`` holds ROWS once the last row is written. Rows
+from ROWS upwards keep their old contents, and no scan reads them.
+
+A header with ROWS outside 2 to 64 is consumed alone. It sets ``ERROR.BAD_QUERY``, produces no result and leaves
+the query and ``QUERY_ROWS`` unchanged. The beats that follow are decoded as commands, so the host must not send the
+data beats of a rejected load.
+
+Scan descriptor
+~~~~~~~~~~~~~~~
+
+.. list-table:: Scan descriptor
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Bits
+     - Field
+     - Legal range
+     - Meaning
+   * - 127:124
+     - opcode
+     - ``4'h2``
+     -
+   * - 123:115
+     - K
+     - 1 to 511
+     - heap size of each bank
+   * - 114:108
+     - B
+     - 2 to 64, and at most ``QUERY_ROWS``
+     - beats per vector, D/32
+   * - 107:96
+     - reserved
+     -
+     - ignored
+   * - 95:64
+     - BASE
+     - any
+     - index of the first vector
+   * - 63:32
+     - THRESHOLD
+     - any, signed
+     - lowest score that can pass
+   * - 31:0
+     - N
+     - 1 to 2^32-1, with BASE + N - 1 at most ``32'hFFFF_FFFF``
+     - vector count
+
+Vector i of the scan (i from 0 to N-1) has index BASE + i and belongs to bank ``index[1:0]``. A scan with B below
+``QUERY_ROWS`` uses query rows 0 to B-1 only. The descriptor checks and their status codes are listed under Error
+and status codes. An illegal descriptor consumes no vector beats, sets ``ERROR.BAD_SCAN`` and produces a trailer
+only, with count 0, vectors scored 0 and its status code.
+
+Order and acceptance
+~~~~~~~~~~~~~~~~~~~~
+
+Commands execute in the order in which they are accepted. At most one scan is running (streaming, finishing or
+draining), and at most one further descriptor is held.
+
+* A descriptor is accepted when no descriptor is held. If no scan is running it starts at once, or at the end of
+  the post-reset clear. Otherwise it is held, and it starts when the trailer of the running scan has been accepted
+  at the result port.
+* An illegal descriptor keeps its place in this order, so its trailer follows the trailers of all earlier scans.
+* A query load (its header and data beats) is accepted only when no descriptor is held and the running scan, if
+  any, has had its last beat accepted and that beat has left S1, so that the query SRAM is no longer read. Until
+  then the header waits at the port, and the commands behind it wait too.
+* ``cmd_ready`` is a flop. It can be low for a cycle in which a beat could have been accepted, and it is not high
+  when the beat at the port would have to be refused.
+
+Result stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Beat
+     - Bits
+     - Contents
+   * - candidate
+     - 63:32
+     - score, signed
+   * -
+     - 31:0
+     - vector index
+   * - trailer
+     - 15:0
+     - candidates sent for this scan (0 to 2,044)
+   * -
+     - 23:16
+     - status code
+   * -
+     - 31:24
+     - zero
+   * -
+     - 63:32
+     - vectors scored (N for a scan with status OK, 0 for an illegal descriptor)
+
+``res_last`` is 1 on the trailer beat only. ``res_valid``, ``res_data`` and ``res_last`` hold their values until
+the beat is accepted. Each scan ends with one trailer, and each result beat belongs to an accepted scan.
+
+Candidates are sent bank by bank (0, 1, 2, 3). Inside a bank they follow node order (heap order) with empty nodes
+skipped, so a checker compares each bank's candidates as a set, not in order. For each bank the set is the K best
+keys among the vectors of that bank whose score is at least THRESHOLD, or all of them if fewer pass. A key beats
+another when its score is higher, or when the scores are equal and its index is lower. The set is exact and does
+not depend on timing or back-pressure.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is exactly two consecutive valid words, a header and then a data word, and frames may follow each other
+without a gap. A valid word that is not the second word of a frame is a header.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:10
+     - node id
+     - target node of a request, or the answering node of a response
+   * - 9:8
+     - kind
+     - 0 read request, 1 write request, 2 response, 3 reserved
+   * - 7:0
+     - address or status
+     - register address of a request, status of a response
+
+The data word of a write request carries the write data, and that of a read request is ignored. The data word of a
+response carries the read data for a read, the register contents after the write for a write, and 0 for any
+status other than OK.
+
+Node behaviour
+~~~~~~~~~~~~~~
+
+* A read or write request whose node id equals ``ring_node_id`` is taken off the ring, and its two slots go out
+  idle. The access is performed once, and a response frame with ``ring_node_id``, kind 2 and the status
+  is sent.
+* All other frames (other node ids, responses, kind 3) are forwarded unchanged and in order, one cycle later, or
+  later while the forwarding buffer holds words.
+* A response starts only in a cycle in which the ring input is idle and the forwarding buffer is empty. Words that
+  arrive while it is sent wait in a two-word forwarding buffer, which empties in later idle slots. No word is lost,
+  reordered or merged.
+* One request may be outstanding, from the cycle it is taken off until its response has been sent. A request that
+  arrives while one is outstanding is answered ``BUSY``. A request that arrives while a ``BUSY`` answer is also
+  waiting to be sent is dropped, so the ring master must wait for each answer before it sends the next request to
+  this node.
+* While the node sees the core in reset, all requests are answered ``CORE_RESET``.
+
+With an idle ring the response to a request leaves a few ring cycles after the request's data word, because the
+request and its acknowledge each pass a two-flop synchronizer.
+
+Register map
+------------
+
+Registers are 16 bits wide at 8-bit word addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C54
+     - constant
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - [0] ``PAUSE``, which holds ``vec_ready`` low. Other bits read 0
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x0011
+     - [0] post-reset clear busy, [1] scan streaming, [2] scan finishing or draining, [3] descriptor held,
+       [4] queue empty, [12:8] queue occupancy. Other bits read 0
+   * - 0x03
+     - ``ERROR``
+     - W1C
+     - 0x0000
+     - [0] ``BAD_OPCODE``, [1] ``BAD_QUERY``, [2] ``BAD_SCAN``, sticky. Other bits read 0
+   * - 0x04
+     - ``LAST_STATUS``
+     - RO
+     - 0x0000
+     - [7:0] status code of the last trailer sent
+   * - 0x05
+     - ``QUERY_ROWS``
+     - RO
+     - 0x0000
+     - [6:0] rows of the loaded query, 0 when no query is loaded
+   * - 0x06
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - no effect
+   * - 0x08, 0x09
+     - ``SCANS_LO``, ``SCANS_HI``
+     - RO, a write to LO clears
+     - 0
+     - trailers sent
+   * - 0x0A, 0x0B
+     - ``VECTORS_LO``, ``VECTORS_HI``
+     - RO, a write to LO clears
+     - 0
+     - vectors decided
+   * - 0x0C, 0x0D
+     - ``INSERTS_LO``, ``INSERTS_HI``
+     - RO, a write to LO clears
+     - 0
+     - candidates inserted into a bank
+   * - 0x0E, 0x0F
+     - ``STALLS_LO``, ``STALLS_HI``
+     - RO, a write to LO clears
+     - 0
+     - cycles in which a scan is streaming and ``vec_ready`` is low
+
+``STATUS`` reads 0x0011 after a core reset while the post-reset clear runs, and 0x0010 once it has finished. A
+write of 1 to an ``ERROR`` bit clears it. Each counter is 32 bits wide. A read of LO returns bits 15:0 and captures
+bits 31:16 in a shadow of that counter, which the next read of HI returns. The shadow changes only on a read of LO
+and is 0 after a core reset. A write to LO clears the counter whatever the data.
+
+``INSERTS`` counts exactly the inserts that a bank performs. In index order within a bank, a vector whose score
+reaches THRESHOLD is inserted when fewer than K entries are held or when its key beats the K-th best key held, so
+the count does not depend on timing. ``STALLS`` depends on timing, so a checker can only bound it.
+
+A write to an RO register and any access to an address not listed (0x07, 0x10 to 0xFF) has no effect and is
+answered ``BAD_ADDRESS`` with data 0. A core reset returns all registers to their reset values, and a ring reset
+changes none.
+
+Error and status codes
+----------------------
+
+.. list-table:: Trailer status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Condition, checked in this order
+   * - 0
+     - ``OK``
+     - legal descriptor
+   * - 1
+     - ``BAD_K``
+     - K = 0
+   * - 2
+     - ``BAD_BEATS``
+     - B < 2 or B > 64
+   * - 3
+     - ``BAD_COUNT``
+     - N = 0
+   * - 4
+     - ``BAD_RANGE``
+     - BASE + N - 1 exceeds ``32'hFFFF_FFFF``
+   * - 5
+     - ``NO_QUERY``
+     - B > ``QUERY_ROWS`` (0 after a core reset)
+
+.. list-table:: Ring response status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - access performed
+   * - 1
+     - ``BUSY``
+     - another request to this node is outstanding, nothing performed
+   * - 2
+     - ``CORE_RESET``
+     - the core is in reset or was reset while the request was outstanding
+   * - 3
+     - ``BAD_ADDRESS``
+     - address not listed, or a write to an RO register, nothing performed
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - query SRAM write and scan read
+     - Not in the same cycle. A query load waits at its header until no descriptor is held and the last beat of
+       the running scan has left S1.
+   * - load Q1, scan A, scan B, load Q2, scan C
+     - A and B are scored with Q1 and C with Q2. The header of Q2 waits while B is held, and then until the last
+       beat of B has left S1. C waits behind Q2.
+   * - scan A, load Q2, scan B sent back to back with ``res_ready`` low
+     - Q2 is accepted once the last beat of A has left S1, before any result of A is read. B is then held until
+       the trailer of A is accepted.
+   * - heap SRAM insert, drain and clear
+     - They do not overlap. The stream is held off during the post-reset clear, and a drain starts only when all
+       vectors of the scan have been decided, the queue is empty and all banks are idle.
+   * - a command during a scan
+     - A descriptor is held if the hold register is free, and otherwise waits at the port. A query load follows
+       the rule above. An unknown opcode is consumed in its turn.
+   * - a command during the post-reset clear
+     - A descriptor is accepted and starts when the clear has finished. A query load proceeds.
+   * - a command during a drain
+     - A query load proceeds. A descriptor is held until the trailer has been accepted.
+   * - a result beat held by ``res_ready``
+     - The drain waits for as long as ``res_ready`` is low, and nothing is lost.
+   * - a ring read and a core update of the same register
+     - The read returns the register as it stands in the core cycle in which the access is performed, which the
+       ports cannot see, so the order is free. This covers ``STATUS``, ``LAST_STATUS``, the counters, and
+       ``QUERY_ROWS`` during a query load, which reads the old or the new row count until the last row is written.
+   * - a core set and a ring clear of one ``ERROR`` bit in the same cycle
+     - The set wins and the bit stays 1.
+   * - a ring clear and an increment of one counter in the same cycle
+     - The clear wins and the counter reads 0.
+   * - a counter read as LO and then HI while it counts
+     - HI returns the shadow captured by the LO read, so the pair is one consistent 32-bit value.
+   * - a write of ``CONTROL.PAUSE`` during a scan
+     - ``vec_ready`` is low from the cycle after the core performs the write, before the response leaves the node.
+       The stalled cycles count in ``STALLS``.
+   * - a ring response and an arriving frame
+     - The response starts only in an idle input cycle with the forwarding buffer empty, and words that arrive while
+       it is sent wait in the two-word forwarding buffer.
+   * - two requests to this node
+     - The second is answered ``BUSY`` while the first is outstanding, and a third is dropped while that answer
+       also waits.
+
+Resets at the ports
+-------------------
+
+The specification states what a reset of each domain does inside the block and gives the minimum length of each
+reset. At the ports a reset shows as follows.
+
+* ``rst_n`` takes effect two ``clk`` edges after it falls (three if the first synchronizer flop is metastable).
+  From that cycle ``vec_ready``, ``cmd_ready`` and ``res_valid`` are low. Beats accepted before that cycle are part
+  of the state that the reset discards.
+* The core leaves reset two or three ``clk`` edges after ``rst_n`` rises. ``cmd_ready`` can be high from the next
+  cycle, ``vec_ready`` stays low until the post-reset clear has finished (about 256 cycles) and a scan is
+  streaming, and ``QUERY_ROWS`` is 0, so a scan must follow a new query load.
+* The ring node sees the core reset through a synchronizer, up to three ``clk_ring`` cycles later than the core.
+  Requests that arrive in that window after ``rst_n`` rises can still be answered ``CORE_RESET``. A request that is
+  outstanding when ``rst_n`` falls is answered once, with its normal response if the core performed it before the
+  reset, and otherwise with ``CORE_RESET``.
+* ``rst_ring_n`` takes effect two or three ``clk_ring`` edges after it falls. ``ring_out_valid`` is then low, and
+  words held in the node or arriving during the reset are lost. A request that is outstanding when the ring reset
+  arrives gets no response, and it is performed at most once.
+* The node leaves reset two or three ``clk_ring`` edges after ``rst_ring_n`` rises. The ring master must send no
+  word to the node until three ``clk_ring`` cycles after ``rst_ring_n`` rises, because a frame whose header arrived
+  during the reset would have its data word taken for a header.

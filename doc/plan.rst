@@ -1,0 +1,666 @@
+Levanzo-TKF specification
+=========================
+
+Levanzo-TKF is the near-memory top-k filter engine of a CXL Type 3 memory expander, one engine per DDR5
+channel. A scan streams a region of stored INT8 vectors past one query, scores each vector exactly and keeps the
+best candidates in four min-heaps, which are then drained to the host for re-ranking. The block is one flat hard
+macro in ASAP7 (top and sign-off level ``levanzo_tkf``), timed at 941 ps (1.0625 GHz) on the core clock at SS,
+0.63 V, 100 C, with about 48,000 cells and five SRAM macros.
+
+The ports, command formats, result formats and registers are specified in *Levanzo-TKF interface*, and the rules
+for the surrounding chip in *Levanzo-TKF integration notes*.
+
+Function
+--------
+
+A vector has D signed INT8 elements, with D from 64 to 2,048 in multiples of 32. It arrives as D/32 beats of
+256 bits on the vector stream. The query is held in a 64 x 256 SRAM, one row of 32 elements for each beat number,
+and is loaded over the command port. The score of a vector is the exact signed 32-bit inner product of the vector
+and the query. With D at most 2,048 and elements from -128 to 127, all scores lie within +-2^25.
+
+A scan descriptor gives the vector count N, the beats per vector B, the index of the first vector (BASE), a signed
+threshold and the heap size K per bank. Vector i of the scan has index BASE + i and belongs to bank
+(BASE + i) mod 4. The filter passes a vector whose score is at least the threshold and whose key beats the root of
+its bank. Keys are ordered by score and then by index, so a higher score wins and, between equal scores, the lower
+index wins. Passing vectors wait in a 16-entry candidate queue until their bank can insert them. Each of the four
+banks is a min-heap of up to 511 entries.
+
+When all vectors of the scan have been decided and inserted, the banks are drained in bank order to the result
+stream, followed by a trailer beat with the candidate count and status. The result of a scan is exact and does
+not depend on timing or back-pressure. For each bank it holds the K best keys among the vectors of that bank
+whose score reaches the threshold, or all of them if fewer pass.
+
+Control and status registers sit on the chip's 16-bit daisy-chained register ring, which runs on its own clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``levanzo_tkf``
+     - top level, wiring only
+   * - ``tkf_pkg``
+     - parameters (``LANES``, planned 32, accepted from 16 to 32), the entry type and the code constants
+   * - ``tkf_vec_in``
+     - stream landing registers, beat and vector counters, ``vec_ready`` and its credit rule
+   * - ``tkf_query``
+     - query SRAM (``tkf_sram_query`` around ``fakeram7_64x256``), written from the command port and read by beat
+       number
+   * - ``tkf_lane``
+     - one INT8 x INT8 multiply with operand isolation and its own clock gates (``LANES`` copies)
+   * - ``tkf_reduce``
+     - first carry-save levels of the adder tree over the lane products
+   * - ``tkf_accum``
+     - remaining carry-save levels, accumulation over the beats of a vector and the final add
+   * - ``tkf_filter``
+     - threshold and bank-root compare, decision register
+   * - ``tkf_cand_queue``
+     - 16-entry candidate queue with oldest-first dispatch per bank
+   * - ``tkf_heap_bank``
+     - one heap bank (``tkf_sram_heap`` around ``fakeram_256x128``), insert, drain and post-reset clear, four
+       copies
+   * - ``tkf_result``
+     - drain order and the result port, trailer beat
+   * - ``tkf_cmd``
+     - command port, query load, descriptor checks, hold register and scan sequencer
+   * - ``tkf_csr``
+     - registers and the core side of the ring handshake
+   * - ``tkf_ring_node``
+     - ring node in the ``clk_ring`` domain
+   * - ``tkf_clock_gate``, ``tkf_sync``, ``tkf_reset_sync``
+     - wrappers for the ICG cells, two-flop synchronizers and reset synchronizers
+
+The heap bank is a single module instantiated four times, so that it can be hardened later without changes to
+the RTL.
+
+Pipeline
+--------
+
+Beat k of a vector meets query row k. The pipeline does not stall. Back-pressure is applied only at the stream port,
+so no stall signal fans out to the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Registered at the end
+   * - S0
+     - ``vec_data`` at the pins, and the query SRAM is read at the beat number held in a flop
+     - beat and valid flag in the landing registers
+   * - S1
+     - query row on the SRAM output, beat in the landing registers
+     - lane operands
+   * - S2
+     - 32 signed 8 x 8 multiplies with their final add, isolated in an idle lane
+     - 32 products of 16 bits
+   * - S3
+     - first carry-save levels of the reduction
+     - carry-save rows
+   * - S4
+     - remaining levels with the accumulator as one more operand, final add
+     - 32-bit score and last-beat flag
+   * - S5
+     - compare with the threshold and with the root of bank (index mod 4)
+     - filter decision
+
+The query SRAM is read whenever the registered ``vec_ready`` is high during a scan, whether a beat arrives or not,
+because ``vec_valid`` arrives too late in the cycle to gate the read.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clock period at SS
+     - 941
+   * - setup uncertainty
+     - -28
+   * - flop clock-to-output
+     - about -90
+   * - flop setup
+     - about -30
+   * - OCV, 5% early and late on the roughly 900 ps of launch and data path
+     - about -45
+   * - logic per stage
+     - about 750
+
+A 32-operand carry-save tree takes eight levels of 3:2 adders, 600 to 750 ps at SS, and the final add of about
+21 bits takes about another 180 ps. The tree is therefore split over S3 and S4, the full products are registered
+in S2, and the accumulator loop closes inside S4.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The filter decision is registered 6 cycles after the last beat of a vector is at the port with 32 lanes. With 16
+lanes each beat passes the array twice (elements 0 to 15, then 16 to 31), ``vec_ready`` is high at most every
+second cycle, and the decision is registered after 7 cycles. The required limit is 8 cycles, so at most one stage
+may be added to the pipeline, and only at 32 lanes. An RTL assertion holds the latency to 8 cycles.
+
+With 128-dimension vectors and 32 lanes the engine takes one beat per cycle, that is one vector every four cycles
+and 34.0 GB/s (32 bytes at 1.0625 GHz), which is the channel's sustained read rate. This rate holds as long as at
+most one vector in four passes the filter, for the reason given under Heap bank. With 16 lanes the engine takes a
+beat every second cycle (17.0 GB/s). The sustained stream efficiency, the accepted beats x 32 / (cycles x lanes)
+over the sustained phase of the workload run, must be at least 0.99.
+
+Filter and candidate queue
+--------------------------
+
+A vector passes when its score is at least the threshold (signed compare) and its key beats the root of its bank.
+An empty heap slot holds the entry with score ``0x8000_0000`` and index 0, which is below every real key. The
+root seen by the filter can be stale by the inserts still queued for that bank. A stale root only lets extra
+candidates through, so the bank compares each candidate again with its current root when it takes it, and drops
+it if it no longer beats the root.
+
+The queue holds 16 entries of score, index and bank. Each bank that is idle takes the oldest queued entry of its
+own bank, so a busy bank holds off only its own candidates. A passing decision is pushed without a handshake,
+because room for it was reserved when its vector was accepted.
+
+``vec_ready`` is a flop output. Each vector whose last beat has been accepted and whose decision is still pending
+holds a reserved queue entry. ``vec_ready`` is set only while the free entries exceed those reservations by at
+least one, plus the margin that the registered ``vec_ready`` needs for a last beat accepted in the cycle in which
+it falls. The queue therefore cannot overflow, which an RTL assertion checks. The same flop is also low while no
+scan is streaming, during the post-reset clear and while ``CONTROL.PAUSE`` is set.
+
+Heap bank
+---------
+
+Structure
+~~~~~~~~~
+
+A bank uses node numbers 1 to 511, with nodes 2n and 2n+1 as the children of node n. The root (node 1) and nodes
+2 to 7 are held in flops. Row r of the bank SRAM holds the sibling pair of nodes 2r (bits 63:0) and 2r+1
+(bits 127:64), for r from 4 to 255, so the SRAM holds the six levels from node 8 to node 511.
+
+Node n is in use when n is at most K. All nodes start empty, so an insert always replaces the root and sifts the
+new key down. In the child compare a node above K counts as above every key, and a node whose children are both
+above K is a leaf. With an even K this keeps node K+1 out of the heap. The drain skips nodes above K.
+
+Insert
+~~~~~~
+
+A bank takes a candidate from the queue only when it is idle, and compares it again with its current root.
+The new key is held only in a carry register. The sift-down follows the path of smaller children, which does not
+depend on the new key, so the path through the three flop levels is resolved in the dispatch cycle and the first
+SRAM read starts at once. The root is written exactly once per insert, with the smaller of the new key and its
+smaller child. The root that the filter reads therefore stays at or below the true minimum, and it holds the new
+key only when the new key is the minimum.
+
+Each SRAM level then takes one read and one write on the single port. The next read address can come from the read
+data through one key compare and select, which is the only SRAM input that is not driven from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - dispatch: compare with the current root, path through nodes 1 to 7, first SRAM read issued
+     - 1
+   * - six SRAM levels, one read and one write each
+     - 12
+   * - last write and return to idle
+     - about 1
+   * - insert, at most
+     - about 14
+   * - required limit
+     - 28
+
+An RTL assertion holds each insert to 28 cycles. The bench run ``onebank`` checks the 14 cycles indirectly,
+because an insert longer than 16 cycles would hold the stream off in that run.
+
+At 128 dimensions the worst legal pattern is every fourth vector passing with all of them in one bank (indices 0,
+4, 8 and so on). That bank then receives one candidate every 16 cycles. An insert of at most 14 cycles finishes
+before the next candidate arrives, so the queue does not grow and the stream is not held off. With all eight
+lower levels in the SRAM an insert would need 16 accesses plus dispatch, about 18 cycles, and the stream would
+fall to 16/18 = 0.89 beats per cycle once the queue had filled.
+
+Drain and clear
+~~~~~~~~~~~~~~~
+
+On a drain request the bank visits nodes 1 to K in node order, sends each non-empty node as one result beat and
+writes each SRAM row back empty, and the flop nodes are set empty. Rows above K/2 hold only empty nodes and are not
+visited. A drained bank is therefore ready for the next scan. After a core reset each bank writes all 256 rows
+empty (about 256 cycles), and the stream is held off until all four banks have finished. Inserts, drains and the
+clear do not overlap in a bank, because the stream is held off during the clear and a drain starts only when the
+queue is empty and all banks are idle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 20 22
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Use
+   * - ``u_query``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.8
+     - query, row k for beat k
+   * - ``u_bank[0..3].u_heap``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.0
+     - heap sibling pairs, rows 4 to 255
+
+Both macros have one read-write port, with a clock-to-output of 218 ps and setup and hold of 50 ps. Their Liberty
+models exist at one typical corner only (0.7 V, 25 C), so they are derated by 10% in all modes and corners, and
+timing figures that rest on them are estimates. All their signal pins are on M4 on one edge.
+
+The simulation models of both macros are the project's own, because the kit ships an empty stub for
+``fakeram7_64x256`` and a model of ``fakeram_256x128`` that ORs each write into the old word. In the project's
+models a write replaces the word, a read during a write returns the old word, and the output is unknown in the
+cycle after a cycle with no read. The RTL uses read data only in the cycle after the read. SRAM inputs come from
+flops, except the next heap read address described above.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.941 ns
+     - the whole core, the vector stream, command and result ports
+   * - ``clk_ring``
+     - 5.0 ns
+     - ``tkf_ring_node`` and the ring ports, asynchronous to ``clk``
+
+The setup uncertainty is 28 ps on ``clk`` and 150 ps on ``clk_ring``, and the hold uncertainty is 8 ps on both.
+A ring request reaches the core through a toggle handshake with held data. The ring node holds the request
+(write flag, address and write data) and toggles the request phase. The core synchronizes the phase, performs the
+access exactly once, holds the read data and status, and sets its acknowledge phase equal to the request phase,
+which the ring node synchronizes in turn. These are the only signals that cross between the domains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - request phase
+     - ``clk_ring``
+     - ``clk``
+     - ``tkf_sync``
+   * - request write flag, address, write data (25 bits)
+     - ``clk_ring``
+     - ``clk``
+     - held while the request is outstanding
+   * - acknowledge phase
+     - ``clk``
+     - ``clk_ring``
+     - ``tkf_sync``
+   * - read data and status (24 bits)
+     - ``clk``
+     - ``clk_ring``
+     - held until the next request
+   * - core reset
+     - ``clk``
+     - ``clk_ring``
+     - ``tkf_sync``
+   * - ring reset
+     - ``clk_ring``
+     - ``clk``
+     - ``tkf_sync``
+   * - ``rst_n``, ``rst_ring_n``
+     - pins
+     - ``clk``, ``clk_ring``
+     - ``tkf_reset_sync``
+
+The held data is read only after the phase change has passed the two synchronizer flops. Every path between the
+two clocks is bounded by a maximum delay of one ``clk`` period (941 ps) in both directions, which is shorter than
+the two synchronizer stages of either clock, so the data has settled before the phase change is seen. The paths
+from ``rst_n`` and ``rst_ring_n`` to the first synchronizer stage have the same bound.
+``ring_node_id`` is a static strap sampled only in the ring domain, and ``scan_en`` and ``test_mode`` are static
+in each mode.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``rst_ring_n`` for ``clk_ring``. Both are
+asserted and released synchronously through ``tkf_reset_sync``, two flops on the destination clock with the clock
+running, because the ASAP7 scan flops have no asynchronous reset and an asynchronous assertion would reach the D
+pins of the whole domain at a random time. Every ready and valid output is the AND of its flop and the inverted
+synchronized reset, so no port accepts a transfer in a cycle in which the logic behind it is in reset. The
+synchronized reset is ORed into each functional clock-gate enable, so gated flops are reset too.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+All core state returns to its reset value. The CSRs are reset, the query becomes invalid (``QUERY_ROWS`` = 0),
+and queued commands, the running scan, the held descriptor and results in flight are lost. ``vec_ready``,
+``cmd_ready`` and ``res_valid`` are low from the cycle in which the synchronized reset is asserted. After release
+the banks run the post-reset clear, during which commands are accepted but ``vec_ready`` stays low.
+
+The ring domain keeps running. While the ring node sees the core reset through its synchronizer it answers all
+requests with ``CORE_RESET``. A request that is outstanding when the node sees the core reset is ended with
+``CORE_RESET``, and the node ignores the acknowledge until the two phases agree again. While the core is in reset it
+copies the synchronized request phase into its own phases and performs nothing, so no request is performed
+twice or from reset values. The acknowledge phase changes at least one ``clk`` cycle after the core reset that the
+ring node synchronizes, so the node cannot see that copy before the reset itself. When it sees both in the same
+cycle, the reset takes precedence.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The ring node returns to its reset state. Words held in the node are lost and ``ring_out_valid`` is low. The core
+sees the ring reset through its synchronizer, copies the request phase and performs nothing while it lasts. No CSR
+changes, and the vector stream, commands and results continue undisturbed. The request phase flop of the ring node
+is reset one ring cycle after the ring reset is asserted, and the core sees that reset about five ``clk`` cycles
+before the phase change, so the change is not taken for a new request.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must last until the handshake has been brought back to agreeing phases on both sides. Both clocks must
+run during either reset.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - core reset synchronizer, whose release can come one edge earlier than its assertion
+     - 1 ``clk``, 0.9 ns
+   * - core reset through the ring node's synchronizer, including the wait for a ring edge
+     - 3 ``clk_ring``, 15.0 ns
+   * - last request phase through the core synchronizer, and copied
+     - 4 ``clk``, 3.8 ns
+   * - round trip
+     - 19.7 ns, about 4 ``clk_ring``
+   * - minimum, with two ring cycles of margin
+     - 6 ``clk_ring`` (30.0 ns), which is 32 ``clk`` (30.1 ns)
+
+.. list-table:: ``rst_ring_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - request phase flop reset by the synchronized ring reset
+     - 1 ``clk_ring``
+   * - ring reset and phase through the core synchronizers, acknowledge phase copied
+     - under 1 ``clk_ring`` (4 ``clk``, 3.8 ns)
+   * - acknowledge phase through the ring node's synchronizer
+     - 2 ``clk_ring``
+   * - minimum
+     - 4 ``clk_ring`` (20 ns), which is 22 ``clk`` (20.7 ns)
+
+A reset meets its minimum length only when it has lasted both counts of cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Reset
+     - ``clk`` cycles
+     - ``clk_ring`` cycles
+     - Time
+   * - ``rst_n``
+     - 32
+     - 6
+     - 30.1 ns
+   * - ``rst_ring_n``
+     - 22
+     - 4
+     - 20.7 ns
+
+The same lengths apply when both resets are asserted together, and the order of their release is free.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 12 61
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.941 ns, ``clk_ring`` 5.0 ns
+   * - ``capture``
+     - 0
+     - 1
+     - as ``func`` (at-speed capture)
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns (100 MHz), setup uncertainty 150 ps
+
+``scan_en`` is the test enable of all clock gates, so all gated flops are clocked during shift. ``test_mode``
+makes both reset synchronizers pass their raw input, so the tester controls the resets directly. Scan flops
+replace all flops except those of the synchronizers. They form eight chains that do not mix clock domains, chains 0
+to 6 on ``clk`` with balanced lengths and chain 7 on ``clk_ring``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and no chain ends on the first stage of a synchronizer. The chains are stitched by the flow after
+placement, and the RTL ties ``scan_out`` low until then.
+
+Clock gating and power
+----------------------
+
+Each wide register group sits behind a clock gate. The functional enable of each gate is ORed with the
+synchronized reset of its domain, and its test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Register group
+     - Gate
+     - Enable
+   * - landing data registers, beat and vector counters
+     - landing gates, in the band at the pins
+     - ``vec_valid`` AND the registered ``vec_ready``
+   * - lane operand registers
+     - one gate per lane
+     - operand load of that lane
+   * - lane product registers
+     - one gate per lane
+     - product load of that lane
+   * - S3 carry-save rows
+     - S3 gate
+     - S2 valid
+   * - S4 accumulator, score and flags
+     - S4 gate
+     - S3 valid
+   * - S5 decision and pushed entry
+     - S5 gate
+     - score valid
+   * - candidate queue entries
+     - one gate per entry
+     - write of that entry
+   * - candidate queue order and valid state
+     - queue control gate
+     - push or pop
+   * - heap flop nodes 1 to 7, carry register, controller, SRAM input registers
+     - gates of each bank
+     - the bank is inserting, draining or clearing, or is offered a candidate or a drain
+   * - command beat register, query row assembly and query write registers
+     - command gate
+     - accepted command beat
+   * - running and held descriptors
+     - descriptor gates
+     - descriptor load
+   * - CSRs and counter shadows
+     - one gate per register
+     - its write strobe
+   * - performance counters
+     - one gate per counter
+     - increment or clear
+   * - ack data of the ring handshake
+     - handshake gate
+     - performed access
+   * - result output buffer and drain path
+     - drain gate
+     - buffer load
+
+The SRAMs are enabled only in cycles with an access. Operand isolation holds the multiplier inputs of an idle lane,
+so an idle lane does not toggle. The landing valid flag runs on the ungated clock, so that it falls with
+``vec_valid`` and a bubble is not taken for a repeated beat. The other flops on the free-running ``clk`` are the
+pipeline valid flags, ``vec_ready`` and its credit count, the command, scan and result state machines with
+``cmd_ready`` and ``res_valid``, the handshake phases and the synchronizers. The ring node is left ungated, and at
+200 MHz its flops cost about a fifth of what the same number costs on ``clk``.
+
+At most about 500 flops may run ungated on ``clk``. At full rate each clocked flop costs about 1.4 fJ a cycle. The
+idle limit of 15% of the full-rate standard-cell power (about 11 mW, an estimate) is about 1.6 mW, which is the
+clock power of about 1,100 flops. The remaining 600 flops' worth is left for the clock tree up to the gates, the
+gate cells themselves and the leakage. The ungated flops are counted after synthesis.
+
+With the datapath gated, power at one beat in four is about the idle floor plus a quarter of the rest,
+0.15 + 0.25 x 0.85 = 0.36 of the full-rate figure, against the limit of 0.40. Both ratios are estimates until the
+three power runs (``test=workload``, ``test=quarter`` and ``test=idle``) have been measured on the final netlist.
+Idle is a scan that is open and waiting for data, with the clock running.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 1.6:1 rectangle with its long edges at the bottom and top, at a starting utilization of 54%. The
+final outline is fixed at RTL freeze from the measured synthesis area, and the figures below are estimates until
+then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Value
+   * - standard cells (estimate)
+     - about 6,000 um2
+   * - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 1,556 um2
+   * - 4 x ``fakeram_256x128``, 4 x 16.72 x 84.0 um
+     - 5,618 um2
+   * - macros together
+     - 7,174 um2
+   * - core area at 54%, (6,000 + 7,174) / 0.54
+     - about 24,400 um2
+   * - width x height at 1.6:1
+     - 197.6 x 123.5 um
+   * - planned core
+     - about 200 x 125 um
+
+Placement
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - bottom edge
+     - ``vec_*`` pins spread over the middle 150 um, with the landing registers and their clock gates in a band
+       above them
+   * - west
+     - ``u_query`` at mid height (y from about 39.1 to 85.9 um), mirrored about its vertical axis (MY) so that its
+       pin edge faces east
+   * - centre
+     - lanes, reduction tree and accumulator, between the landing band and the query pin edge
+   * - centre-east
+     - filter and candidate queue
+   * - east
+     - the four bank SRAMs upright (R0), flush with the top core edge (y from about 41.0 to 125.0 um), pins facing
+       west, with each bank's logic in the channel on its pin side
+   * - top edge
+     - ``cmd_*`` above ``u_query``, ``ring_*`` with ``clk_ring`` and ``rst_ring_n`` in the middle, ``res_*``
+       above the banks
+   * - short edges
+     - ``clk`` and ``rst_n`` on the left edge below ``u_query``, next to the landing band, and the scan ports on
+       both short edges, clear of the macros
+
+Pins on the long edges are on M5 and pins on the short edges on M4. The 258 stream pins over 150 um leave a pitch of
+about 0.58 um. The SRAM obstructions cover M1 to M4 over each macro, so no pin may sit on a short edge where a
+macro reaches that edge.
+
+The SRAM pins are all on M4 on one edge (521 pins on the 46.8 um edge of ``u_query``, 267 on the 84.0 um edge of
+each bank). A placement blockage of about 5 um (an estimate, set in the floorplan script) keeps unrelated logic out
+of the band in front of each SRAM pin edge, so that the pins can be reached. The floorplan check in CI holds the
+placed design to the utilization, the keep-outs, the pin sides, the macro orientations, the scan chains and the
+routing layers.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps over the logic and over the macros, whose supply
+pins are M4 stripes across the macro, and M7, M8 and M9 straps up to the block's supply pins on M9. M8 and M9
+carry only power, and signals route on M2 to M7. The via arrays above M6 are given an explicit cut pitch, because
+the default arrays break the spacing rules of the ASAP7 technology.
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the block's registers. The inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and the outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget
+   * - stream input
+     - 941 - 612 - 28 = 301 ps for wire, input buffering and the setup of the landing flops, before OCV
+   * - landing clock-gate check
+     - the same path less the lead of the gate's clock pin over its registers (about 40 ps), and the AND with the
+       registered ``vec_ready``. This leaves about 25 ps of margin in LVT and about -10 ps in RVT, so these gates
+       are LVT or SLVT and are placed at the pins
+   * - ``vec_ready`` output
+     - 301 ps for the clock-to-output, the reset AND and the wire to the pin
+   * - command port
+     - 941 - 423 - 28 = 490 ps in and out, and ``cmd_data`` is registered before it is decoded
+   * - result port
+     - 941 - 376 - 28 = 537 ps in and out
+   * - ring ports
+     - 5.0 - 2.0 - 0.15 = 2.85 ns in and out on ``clk_ring``
+   * - register to register
+     - about 750 ps of logic (see Stage budget)
+   * - SRAM read data to a register
+     - 941 - 28 - 240 (218 ps derated by 10%) - 30 - 45 = about 600 ps of logic
+   * - SRAM read data to the heap SRAM address
+     - 941 - 28 - 240 - 55 (derated SRAM setup) - 45 = 573 ps, less the hold buffers that the SRAM inputs need,
+       about 500 ps of logic
+   * - static IR drop
+     - at most 2% of the supply on each rail, at full-rate power with 1.5 mW for each bank SRAM and 2.0 mW for the
+       query SRAM added to the standard cells
+   * - power
+     - idle standard-cell power at most 15% of the full-rate figure, and at one beat in four at most 40%
+   * - threshold voltage
+     - LVT and RVT, with SLVT only where timing needs it, at most 25% of the cells
+   * - setup and hold
+     - met at SS with 5% OCV in all modes, hold also met at FF
+
+With about 11 mW of standard cells and 8.0 mW of macros, the full-rate current is about 27 mA at 0.7 V, so the
+grid must keep the resistance from the M9 pins to the worst cell below about 0.5 ohm on each rail. Both figures are
+estimates until the full-rate power has been measured.
+
+The SRAM path budgets and the heap insert timing rest on the typical-only SRAM models and their 10% derate, and
+the IR drop on the assumed macro power, so they remain estimates after sign-off. Cell counts, areas and the outline are estimates
+until synthesis, timing margins until placement, and power until the three power runs on the final netlist.
+None of these runs has been made yet.
