@@ -413,11 +413,25 @@ module tkf_cmd
   assign scan_finishing = scan_finishing_q;
   assign desc_held = held_q;
 
+  // assertions start after three cycles of reset, because the state before it is random
+  // and the synchronizer can start with a short false reset
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 2'd0;
+    else if (reset_cycles != 2'd3)
+      reset_cycles <= reset_cycles + 2'd1;
+    if (reset_cycles == 2'd3)
+      checks_on <= 1'b1;
+  end
+
   // the query SRAM is never written while a scan may still read it
-  assert property (@(posedge clk) disable iff (rst) ~q_wr_en_q | (~held_q & ~stream_busy));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ~q_wr_en_q | (~held_q & ~stream_busy));
   // one held descriptor, never overwritten by a query row
-  assert property (@(posedge clk) disable iff (rst) ~(take_scan & held_q & ~start));
-  assert property (@(posedge clk) disable iff (rst) ~(take_low & held_q));
-  assert property (@(posedge clk) disable iff (rst) ~loading_q | query_free);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ~(take_scan & held_q & ~start));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ~(take_low & held_q));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ~loading_q | query_free);
 
 endmodule

@@ -212,7 +212,21 @@ module tkf_ring_node
   assign ring_out_data = out_data_q;
   assign ring_out_valid = out_valid_q & ~rst;
 
+  // assertions start after three cycles of reset, because the state before it is random
+  // and the synchronizer can start with a short false reset
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 2'd0;
+    else if (reset_cycles != 2'd3)
+      reset_cycles <= reset_cycles + 2'd1;
+    if (reset_cycles == 2'd3)
+      checks_on <= 1'b1;
+  end
+
   // the buffer is empty while the data word of a response goes out
-  assert property (@(posedge clk) disable iff (rst) ~(send_second_q & buf_valid_q));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) ~(send_second_q & buf_valid_q));
 
 endmodule

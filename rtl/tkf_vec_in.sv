@@ -175,8 +175,20 @@ module tkf_vec_in
 
   if (PASSES == 1) begin : full_rate
     assign rate_ok = 1'b1;
+    assign rate_hold = 1'b0;
   end else begin : half_rate
+    logic after_ready_q;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        after_ready_q <= 1'b0;
+      else
+        after_ready_q <= ready_q;
+    end
+
+    // the cycle after each ready cycle belongs to the second pass and is no stall
     assign rate_ok = ~ready_q;
+    assign rate_hold = after_ready_q;
   end
 
   assign ready_next = streaming_q & stream_allow & credit_ok & rate_ok & ~(tick_possible & final_beat);
@@ -226,13 +238,27 @@ module tkf_vec_in
   assign stream_busy = streaming_q;
   assign stream_drained = ~streaming_q;
   assign pipe_empty = (pending == '0) & (beat_q == '0) & ~land_valid;
-  assign stall = streaming_q & ~ready_q;
+  assign stall = streaming_q & ~ready_q & ~rate_hold;
+
+  // assertions start after three cycles of reset, because the state before it is random
+  // and the synchronizer can start with a short false reset
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles <= 2'd0;
+    else if (reset_cycles != 2'd3)
+      reset_cycles <= reset_cycles + 2'd1;
+    if (reset_cycles == 2'd3)
+      checks_on <= 1'b1;
+  end
 
   // lane count, decision latency and queue room
   assert property (@(posedge clk) LANES * PASSES == 32 && PASSES <= 2);
   assert property (@(posedge clk) DECISION_LATENCY <= DECISION_LIMIT);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     decided == $past(vec_valid & vec_ready & last_beat, DECISION_LATENCY));
-  assert property (@(posedge clk) disable iff (rst) pending <= q_free);
+  assert property (@(posedge clk) disable iff (rst || !checks_on) pending <= q_free);
 
 endmodule
