@@ -58,6 +58,7 @@ module tkf_vec_in
   logic                   final_beat;
   logic                   credit_ok;
   logic                   rate_ok;
+  logic                   rate_hold;
 
   // port handshake
   assign accept = vec_valid & ready_q;
