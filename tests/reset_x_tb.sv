@@ -96,10 +96,12 @@ module reset_x_tb;
       commands += cmd_valid && cmd_ready === 1'b1;
       results += res_valid === 1'b1 && res_ready;
     end
-    if (checking && ^{vec_ready, cmd_ready, res_valid, res_last, scan_out} === 1'bx) begin
+    // scan_out is left out: in func mode it shows the last flop of a chain, which may hold data
+    // that no reset clears, and it carries nothing until shift mode
+    if (checking && ^{vec_ready, cmd_ready, res_valid, res_last} === 1'bx) begin
       if (core_errors < 8)
-        $display("%0.3f ns: unknown control output: vec_ready %b cmd_ready %b res_valid %b res_last %b scan_out %b",
-                 $realtime, vec_ready, cmd_ready, res_valid, res_last, scan_out);
+        $display("%0.3f ns: unknown control output: vec_ready %b cmd_ready %b res_valid %b res_last %b",
+                 $realtime, vec_ready, cmd_ready, res_valid, res_last);
       core_errors++;
     end
   end

@@ -1,0 +1,125 @@
+# included by the Makefile once BUILD, RESULTS and LOGS are set
+
+CHECKS = $(BUILD)/checks
+CHECK_THREADS = 3
+CHECK_OPENROAD = openroad -no_init -threads 1 -exit
+
+SYNTH_NETLIST = $(RESULTS)/1_2_yosys.v
+START_ODB = $(RESULTS)/2_floorplan.odb
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_SPEF = $(RESULTS)/6_final.spef
+
+# the specification's figures
+START_UTILIZATION_PCT = 54
+START_UTILIZATION_TOLERANCE_PCT = 1
+SLVT_LIMIT_PCT = 25
+IDLE_POWER_LIMIT_PCT = 15
+QUARTER_POWER_LIMIT_PCT = 40
+
+# inputs, which a dry run on an earlier stage can override
+SCAN_NETLIST = $(FINAL_NETLIST)
+END_ODB = $(FINAL_ODB)
+SLVT_ODB = $(FINAL_ODB)
+POWER_NETLIST = $(FINAL_NETLIST)
+POWER_SPEF = $(FINAL_SPEF)
+LATENCY_ODB = $(FINAL_ODB)
+LATENCY_SPEF = $(FINAL_SPEF)
+
+# the bench's window for the power runs, in ns
+POWER_FROM_FIGURE = window_start_ns
+POWER_TO_FIGURE = window_end_ns
+
+.PHONY: checks checks-faults scan-shift scan-shift-fault reset-x reset-x-rtl reset-x-synth reset-x-final \
+	reset-x-fault utilization utilization-start utilization-end utilization-fault slvt slvt-fault power \
+	power-fault clock-latency clock-latency-fault
+
+checks: scan-shift reset-x utilization slvt power clock-latency
+
+checks-faults: scan-shift-fault reset-x-fault utilization-fault slvt-fault power-fault clock-latency-fault
+
+# scan shift through every chain, lengths from the flow's chain report and the netlist
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(CHECKS)/scan $(LOGS)
+
+# a chain cut in a copy of the netlist must fail against the intact chain's length
+scan-shift-fault:
+	@mkdir -p $(CHECKS)
+	! scripts/scan_shift.sh $(SCAN_NETLIST) $(CHECKS)/scan_fault $(LOGS) 3 > $(CHECKS)/scan_fault.log 2>&1
+	grep "^FAIL scan shift: SCAN FAIL" $(CHECKS)/scan_fault.log
+
+# no control output unknown after reset, in four-state simulation
+reset-x: reset-x-rtl reset-x-synth reset-x-final
+
+reset-x-rtl:
+	scripts/reset_x.sh rtl $(CHECKS)/reset_x_rtl
+
+reset-x-synth:
+	scripts/reset_x.sh $(SYNTH_NETLIST) $(CHECKS)/reset_x_synth
+
+reset-x-final:
+	scripts/reset_x.sh $(FINAL_NETLIST) $(CHECKS)/reset_x_final
+
+# a reset that is never asserted leaves the state unknown
+reset-x-fault:
+	@mkdir -p $(CHECKS)
+	! scripts/reset_x.sh $(SYNTH_NETLIST) $(CHECKS)/reset_x_fault +no_reset > $(CHECKS)/reset_x_fault.log 2>&1
+	grep "^FAIL reset x .*unknown" $(CHECKS)/reset_x_fault.log
+
+# cells, taps and macros over the core, after the taps and at the end
+utilization: utilization-start utilization-end
+
+utilization-start:
+	ODB=$(START_ODB) STAGE=start TARGET_PCT=$(START_UTILIZATION_PCT) \
+		TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT) $(CHECK_OPENROAD) scripts/utilization.tcl
+
+utilization-end:
+	ODB=$(END_ODB) STAGE=end $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# the same floorplan against a target ten points off must fail
+utilization-fault:
+	@mkdir -p $(CHECKS)
+	! ODB=$(START_ODB) STAGE=start TARGET_PCT=$$(( $(START_UTILIZATION_PCT) - 10 )) \
+		TOLERANCE_PCT=$(START_UTILIZATION_TOLERANCE_PCT) $(CHECK_OPENROAD) scripts/utilization.tcl \
+		> $(CHECKS)/utilization_fault.log 2>&1
+	grep "^FAIL utilization: starting utilization" $(CHECKS)/utilization_fault.log
+
+# share of SLVT among the standard cells
+slvt:
+	ODB=$(SLVT_ODB) LIMIT_PCT=$(SLVT_LIMIT_PCT) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+# every cell swapped to SLVT in memory must fail
+slvt-fault:
+	@mkdir -p $(CHECKS)
+	! ODB=$(SLVT_ODB) LIMIT_PCT=$(SLVT_LIMIT_PCT) SLVT_FAULT=1 $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+		> $(CHECKS)/slvt_fault.log 2>&1
+	grep "^FAIL slvt share: SLVT is" $(CHECKS)/slvt_fault.log
+
+# idle and quarter-load standard-cell power against full rate, at the typical corner
+power:
+	THREADS=$(CHECK_THREADS) POWER_FROM_FIGURE=$(POWER_FROM_FIGURE) POWER_TO_FIGURE=$(POWER_TO_FIGURE) \
+		IDLE_LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) QUARTER_LIMIT_PCT=$(QUARTER_POWER_LIMIT_PCT) \
+		scripts/power.sh $(POWER_NETLIST) $(POWER_SPEF) $(CHECKS)/power
+
+# the figures of the last power run against limits of a tenth must fail
+power-fault:
+	@mkdir -p $(CHECKS)
+	! python3 scripts/power_runs.py ratios $(CHECKS)/power --idle-limit 1.5 --quarter-limit 4 \
+		> $(CHECKS)/power_fault.log 2>&1
+	grep "^FAIL power: idle is" $(CHECKS)/power_fault.log
+
+# latency and skew of each clock at both corners and in every mode
+clock-latency:
+	THREADS=$(CHECK_THREADS) scripts/clock_latency.sh $(LATENCY_ODB) $(LATENCY_SPEF) $(CHECKS)/clock_latency
+
+# an SDC that lost the ring clock leaves the ring registers unclocked
+clock-latency-fault:
+	@mkdir -p $(CHECKS)
+	! THREADS=$(CHECK_THREADS) CLOCK_FAULT=1 scripts/clock_latency.sh $(LATENCY_ODB) $(LATENCY_SPEF) \
+		$(CHECKS)/clock_latency_fault > $(CHECKS)/clock_latency_fault.log 2>&1
+	grep "^FAIL clock latency (slow func): .* have no single clock" $(CHECKS)/clock_latency_fault.log
+
+# the netlist of a stage's database, for a dry run before the final layout
+netlist-%:
+	@mkdir -p $(CHECKS)/dry
+	ODB=$(RESULTS)/$*.odb NETLIST=$(CHECKS)/dry/$*.v $(CHECK_OPENROAD) scripts/write_netlist.tcl
