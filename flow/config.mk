@@ -1,0 +1,71 @@
+export DESIGN_NAME = levanzo_tkf
+export PLATFORM = asap7
+
+# sources
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES ?= $(DESIGN_FILES)
+export SDC_FILE = constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# SRAM macros, whose views are typical only and serve both corners
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# cell flavours. the first gives the flops, clock buffers and ties: LVT, whose leakage is microwatts
+# against milliwatts of clock power, for the clock-to-output that the port and SRAM paths need
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# floorplan: outline from the synthesized area, macros and pins by query
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export OUTLINE_UTILIZATION = 0.54
+export OUTLINE_ASPECT = 1.6
+export OUTLINE_MARGIN = 2.16
+export OUTLINE_CORE_SIZE ?=
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+# the macros are placed by macros.tcl, and a halo here makes the macro placer reject the ones flush with the core edge
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PIN_KEEPOUT = 4
+export BANK_CHANNEL_SHARE = 0.5
+export PDN_TCL = flow/pdn.tcl
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export SCAN_CORE_CHAINS = 7
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+export PLACE_REPAIR_TNS = 10
+export PLACE_REPAIR_ITERATIONS = 600
+export TNS_END_PERCENT = 100
+
+# clock tree: ports are timed against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export FLOW_SDC = constraints/flow.sdc
+
+# final report: M8 and M9 carry only power and need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

@@ -1,0 +1,29 @@
+# a deliberately damaged copy of the placed design: a stream pin on the top edge, a bank SRAM mirrored and
+# one scan flop cut out of its chain
+source flow/design_queries.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+set bpin [lindex [[$block findBTerm vec_valid] getBPins] 0]
+set shape [lindex [$bpin getBoxes] 0]
+set layer [$shape getTechLayer]
+set width [$shape getDX]
+set height [$shape getDY]
+odb::dbBox_destroy $shape
+set x [expr {[$die xMax] / 2}]
+odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+
+set bank [lindex [instances_of fakeram_256x128] 0]
+$bank setPlacementStatus PLACED
+$bank setOrient MY
+$bank setPlacementStatus FIRM
+
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
+
+write_db $::env(RESULTS_DIR)/floorplan_fault.odb

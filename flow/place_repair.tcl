@@ -1,0 +1,13 @@
+# setup repair on the placed design, ahead of the clock tree, bounded so that CI stays short
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# repair buffers join the supplies
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_wns
