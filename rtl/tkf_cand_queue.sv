@@ -18,14 +18,21 @@ module tkf_cand_queue
   localparam int DEPTH = QUEUE_DEPTH;
 
   // storage
-  entry_t     entry_q [DEPTH];
-  logic [1:0] bank_q [DEPTH];
+  entry_t           entry_q [DEPTH];
+  logic [1:0]       bank_q [DEPTH];
   logic [DEPTH-1:0] valid_q;
   logic [DEPTH-1:0] valid_d;
 
   // older_q[i][j] for i < j is set when entry i was written before entry j
   logic [DEPTH-1:0] older_q [DEPTH];
   logic [DEPTH-1:0] older_d [DEPTH];
+
+  // the grant for the next cycle is registered, which puts flops on out_valid and out_entry and keeps
+  // out_ready off them
+  logic [DEPTH-1:0] grant_q;
+  logic [DEPTH-1:0] grant_d;
+  logic [3:0]       grant_bank_q;
+  logic [3:0]       grant_bank_d;
 
   logic [4:0] count_q;
   logic [4:0] count_d;
@@ -45,10 +52,12 @@ module tkf_cand_queue
     end
   end
 
-  // oldest entry among the banks that can take one
-  logic [DEPTH-1:0] ready;
-  logic [DEPTH-1:0] pick;
-  entry_t           pick_entry;
+  // the granted bank takes the entry when it is ready
+  logic             pop;
+  logic [DEPTH-1:0] pop_mask;
+
+  assign pop = |(grant_bank_q & out_ready);
+  assign pop_mask = grant_q & {DEPTH{pop}};
 
   // elder[i][k] is set when entry k was written before entry i
   logic [DEPTH-1:0] elder [DEPTH];
@@ -66,31 +75,49 @@ module tkf_cand_queue
     end
   end
 
+  // the next grant goes to the oldest entry of a bank that is ready and does not take now, because such a
+  // bank is still ready in the next cycle. the entry pushed now is the youngest and is granted only when
+  // no other entry can go.
+  logic [3:0]       eligible;
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] oldest;
+
   always_comb begin
+    eligible = out_ready & ~grant_bank_q;
     for (int i = 0; i < DEPTH; i++)
-      ready[i] = valid_q[i] & out_ready[bank_q[i]];
+      candidate[i] = valid_q[i] & ~pop_mask[i] & eligible[bank_q[i]];
     for (int i = 0; i < DEPTH; i++)
-      pick[i] = ready[i] & ~(|(ready & elder[i]));
+      oldest[i] = candidate[i] & ~(|(candidate & elder[i]));
+    grant_bank_d = 4'd0;
+    if (|candidate) begin
+      grant_d = oldest;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (oldest[i])
+          grant_bank_d[bank_q[i]] = 1'b1;
+      end
+    end else begin
+      grant_d = write & {DEPTH{eligible[push_bank]}};
+      grant_bank_d[push_bank] = push_valid & eligible[push_bank];
+    end
   end
 
-  // one candidate per cycle on a bus shared by the banks
+  // one candidate bus shared by the banks
+  entry_t grant_entry;
+
   always_comb begin
-    pick_entry = '0;
-    out_valid = 4'd0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pick[i]) begin
-        pick_entry = pick_entry | entry_q[i];
-        out_valid[bank_q[i]] = 1'b1;
-      end
-    end
+    grant_entry = '0;
+    for (int i = 0; i < DEPTH; i++)
+      grant_entry = grant_entry | ({64{grant_q[i]}} & entry_q[i]);
     for (int b = 0; b < 4; b++)
-      out_entry[b] = pick_entry;
+      out_entry[b] = grant_entry;
   end
+
+  assign out_valid = grant_bank_q;
 
   // occupancy and age
   always_comb begin
-    valid_d = (valid_q & ~pick) | write;
-    count_d = count_q + {4'd0, push_valid} - {4'd0, |pick};
+    valid_d = (valid_q & ~pop_mask) | write;
+    count_d = count_q + {4'd0, push_valid} - {4'd0, pop};
     for (int i = 0; i < DEPTH; i++) begin
       older_d[i] = older_q[i];
       for (int j = 0; j < DEPTH; j++) begin
@@ -110,7 +137,7 @@ module tkf_cand_queue
   logic [DEPTH-1:0] entry_gclk;
   logic             change;
 
-  assign change = push_valid | (|pick);
+  assign change = push_valid | ~empty_q;
 
   tkf_clock_gate u_ctrl_gate (
     .clk     (clk),
@@ -153,11 +180,15 @@ module tkf_cand_queue
       count_q <= 5'd0;
       free_q <= 5'(DEPTH);
       empty_q <= 1'b1;
+      grant_q <= '0;
+      grant_bank_q <= 4'd0;
     end else begin
       valid_q <= valid_d;
       count_q <= count_d;
       free_q <= 5'(DEPTH) - count_d;
       empty_q <= count_d == 5'd0;
+      grant_q <= grant_d;
+      grant_bank_q <= grant_bank_d;
     end
   end
 
@@ -189,6 +220,8 @@ module tkf_cand_queue
     if (checks_on && !rst) begin
       assert (!push_valid || !(&valid_q))
         else $error("candidate pushed into a full queue");
+      assert (((grant_q & valid_q) == grant_q) && ((grant_q & (grant_q - 1'b1)) == '0))
+        else $error("queue grant is not one valid entry");
     end
   end
 
