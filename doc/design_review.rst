@@ -3,12 +3,13 @@ Levanzo-TKF design review
 
 The plan was reviewed before any design work by working concrete cases through it, from the requirements and the
 plan alone. Each finding below was shown with its failing case, and the fix is part of the specification. Findings
-S1 and S2 came from a later reading of the plan. The status column records whether the covering test or run has
-passed, and none has been run yet.
+S1 and S2 came from a later reading of the plan, and S3 to S5 from a reading of the design as built at 16 lanes.
+The status column gives the runs that have passed and the checks still pending. The bench runs were made on the
+RTL at 16 lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 20 10
+   :widths: 5 28 7 26 18 16
 
    * - ID
      - Failing case
@@ -18,20 +19,21 @@ passed, and none has been run yet.
      - Status
    * - R1
      - At 128 dimensions with every fourth vector passing, all in bank 0, the bank gets a candidate every 16
-       cycles, but an insert through eight SRAM levels took about 18. The queue filled after about 1,900 cycles and
-       the stream fell to 0.89 beats per cycle.
+       cycles at 32 lanes, but an insert through eight SRAM levels took about 18. The queue filled after about
+       1,900 cycles and the stream fell to 0.89 beats per cycle.
      - high
-     - Nodes 2 to 7 are held in flops beside the root, so the SRAM holds six levels and an insert takes at most
-       about 14 cycles.
+     - Nodes 2 to 7 are held in flops beside the root, so the SRAM holds six levels. An insert takes at most 13
+       cycles in the bank and 14 from take to take. At 16 lanes the same pattern gives the bank a candidate at
+       most every 32 cycles.
      - bench run onebank, insert-length assertion in all bench runs
-     - to be run
+     - passed (onebank and all twelve runs)
    * - R2
      - With K = 2, inserts of 10, 20 and 30 into a cleared bank put 20 into node 3, and the bank then held three
        entries.
      - high
      - A node above K counts as above every key in the child compare and is skipped by the drain.
      - bench run limits (K = 1, 2, 3, 510, 511) against the reference model
-     - to be run
+     - passed (limits)
    * - R3
      - A core reset alone after one ring write returned the core's handshake phase to 0 while the ring's stayed 1,
        so the write was performed again. A ring reset alone toggled the request phase, and the core performed a
@@ -41,7 +43,7 @@ passed, and none has been run yet.
        outstanding request with ``CORE_RESET`` when it sees the core reset, and each minimum reset length covers
        the round trip.
      - bench runs reset_core, reset_ring and reset_both
-     - to be run
+     - passed (reset_core, reset_ring, reset_both)
    * - R4
      - The kit's model of the heap SRAM ORs a write into the old word and drives X after a cycle without a read.
        The clear left the array unknown, X reached ``res_data``, and every sift-down write merged the moved child
@@ -51,7 +53,7 @@ passed, and none has been run yet.
        and the RTL uses read data only in the cycle after the read.
      - all bench runs, bench run commands (drain stalled by ``res_ready``), gate-level simulation from random
        starts
-     - to be run
+     - passed on the RTL (all twelve runs), gate-level runs pending
    * - R5
      - An asynchronously asserted reset let ``vec_ready`` accept a beat at the edge where the landing flops reset.
        A bank behind a closed clock gate kept the root of an aborted scan, and a gated landing valid flag repeated
@@ -60,7 +62,7 @@ passed, and none has been run yet.
      - Resets are asserted and released synchronously, each ready and valid output is ANDed with the inverted
        synchronized reset, the reset is ORed into each gate enable, and the landing valid flag is ungated.
      - bench runs reset_core, reset_ring, reset_both and quarter (bubbles), four-state reset simulation
-     - to be run
+     - passed (reset_core, reset_ring, reset_both, quarter), four-state simulation of the final netlist pending
    * - R6
      - An insert that wrote the new key into the root before the first compare made a same-bank vector decided in
        that window in a cold bank lose against the new key, although empty slots remained.
@@ -68,63 +70,87 @@ passed, and none has been run yet.
      - The new key is held only in the carry register, and the root is written once, with the smaller of the new
        key and the smaller child.
      - bench run limits (cold heap, same-bank candidates in consecutive decisions)
-     - to be run
+     - passed (limits)
    * - R7
      - With scan A, query load Q2 and scan B sent back to back by a host that reads results only after its
        commands are accepted, Q2 waited for the drain of A and the drain waited for ``res_ready``.
      - medium
-     - A query load proceeds once the last beat of the running scan has left S1, one descriptor is held until the
-       banks drain, and the integration notes forbid ``res_ready`` to wait for ``cmd_ready``.
+     - A query load proceeds once the final beat of the running scan has been counted, one descriptor is held
+       until the banks drain, and the integration notes forbid ``res_ready`` to wait for ``cmd_ready``.
      - bench run commands (Q2 accepted with ``res_ready`` low)
-     - to be run
+     - passed (commands)
    * - R8
      - At 16 lanes each beat passes the array twice, so the decision lands after 7 cycles, and the two spare
        stages of the plan would have made it 9 against the limit of 8.
      - medium
      - The latency is 6 cycles at 32 lanes and 7 at 16, and at most one stage may be added, only at 32 lanes.
-     - latency assertion in all bench runs, and a bench run at 16 lanes before the lane count is fixed
-     - to be run
+     - latency assertion in all bench runs
+     - passed at 16 lanes (7 cycles, all twelve runs), at 32 lanes checked only in a unit testbench (6 cycles)
    * - R9
      - A 32-operand carry-save tree (eight 3:2 levels, 600 to 750 ps at SS) and a 21-bit final add (about 180 ps)
        do not fit the about 750 ps of logic in one stage.
      - medium
      - The products are registered in S2, the tree is split over S3 and S4, and the accumulator is one more
-       operand in S4.
+       operand in S4. At 16 lanes S3 has four levels.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty
-     - to be run
+     - placed timing at SS met with ideal clocks, routed timing pending
    * - R10
      - About 2,290 of 4,300 flops ran ungated, which put idle power at about 29% and one beat in four at about
        47% of the full-rate figure, against 15% and 40%.
      - high
      - A gating map covers each register group, and at most about 500 flops run ungated.
-     - ungated flop count at synthesis, power runs workload, quarter and idle on the final netlist
-     - to be run
+     - ungated flop count, power runs workload, quarter and idle on the final netlist
+     - 59 ungated core flops measured, power runs on the final netlist pending
    * - R11
      - ``clk`` and ``rst_n`` at mid height on the left edge fell inside the M1 to M4 obstruction of ``u_query``,
        which sits at mid height on the same edge.
      - medium
      - Both pins are on the left edge below ``u_query``, next to the landing band.
      - floorplan check in CI, layout picture
-     - to be run
+     - floorplan check in CI passed
    * - R12
      - ``vec_valid`` arrives at 612 ps and the landing gates lead their registers by about 40 ps, which left about
        25 ps of slack in LVT and about -10 ps in RVT.
      - medium
-     - The landing gates are LVT or SLVT and are placed at the pins.
+     - The landing gates are LVT, one for each 32 landing flops, and are placed beside their flops at the pins.
      - gating check at SS on the placed design
-     - to be run
+     - placed timing at SS met with ideal clocks, routed timing pending
    * - S1
      - With load Q1, scan A, scan B, load Q2, scan C, Q2 could overwrite the query while B was still held, so B
        would have been scored with Q2.
      - high
-     - A query load waits until no descriptor is held and the last beat of each earlier scan has left S1.
+     - A query load waits until no descriptor is held and the final beat of the running scan has been counted.
      - bench run commands
-     - to be run
+     - passed (commands)
    * - S2
      - A response sent while a two-word frame arrived had one word of storage for the arriving frame, so a word
        could be lost or merged.
      - high
-     - A response starts only in an idle input cycle with the forwarding buffer empty, and arriving words wait in a
-       two-word forwarding buffer.
+     - A response starts only in an idle input cycle with the forwarding buffer empty. At most one arriving word
+       is then displaced, and it waits in a one-word forwarding buffer, which an RTL assertion checks.
      - bench run ring
-     - to be run
+     - passed (ring)
+   * - S3
+     - At 16 lanes a vector is decided at most every 4 cycles and a bank gets a candidate at most every 16, while
+       it inserts in at most 14 cycles from take to take. The candidate queue never holds more than a few entries,
+       so entry 11 and above and the age-matrix bits that relate them cannot be reached by any test.
+     - low
+     - None. The queue keeps the 16 entries of the specification, which 32 lanes would fill.
+     - sign-off coverage
+     - coverage passed (above 90% of lines and branches) with these bits unreached
+   * - S4
+     - In ``capture`` and ``shift``, ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` reaches
+       ``vec_ready``, ``cmd_ready`` and ``res_valid``, and ``rst_ring_n`` reaches ``ring_out_valid``, through one
+       AND gate. The plan said that no input reaches an output through logic alone.
+     - low
+     - The SDC gives both resets a 50 ps input delay and bounds their paths into registers by one core period,
+       and these paths keep the output budgets. The specification and the interface state the exception.
+     - timing in ``capture`` and ``shift``
+     - routed timing pending
+   * - S5
+     - At 16 lanes ``vec_ready`` is low in every second cycle of a stream at full rate, so ``STALLS``, counting
+       every streaming cycle with ``vec_ready`` low, counted half of each scan as stalled.
+     - low
+     - ``STALLS`` leaves out the cycle after each cycle with ``vec_ready`` high.
+     - bench runs onebank and ring (``STALLS`` against the bench's own count)
+     - passed (onebank, ring)

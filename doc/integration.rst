@@ -6,13 +6,21 @@ contains the GDS, the LEF, Liberty models at SS and FF, the netlist with its SPE
 power reports of the three activity runs. Ports, formats and registers are specified in the interface document,
 and clocks, resets, floorplan and budgets in the specification.
 
+Vector stream
+-------------
+
+The engine has 16 lanes and takes a beat at most every second cycle, 17.0 GB/s at 1.0625 GHz, which is half the
+channel's sustained read rate. ``vec_ready`` is high in every second cycle while a scan streams without a pause,
+whatever share of the vectors passes the filter.
+
 Result and command ports
 ------------------------
 
-``res_ready`` must never wait for ``cmd_ready``. A query load or a scan descriptor can wait at the command port
-until the running scan has drained, and the drain waits for ``res_ready``. A host that stops reading results until
-its commands are accepted therefore deadlocks the block. The host must accept result beats independently of the
-state of the command port, although it may still hold ``res_ready`` low for any length of time.
+``res_ready`` must never wait for ``cmd_ready``. While a descriptor is held, the next descriptor or query load waits
+at the command port until the trailer of the running scan has been accepted, together with every command behind it,
+and the drain and the trailer wait for ``res_ready``. A host that stops reading results until its commands are
+accepted therefore deadlocks the block. The host must accept result beats independently of the state of the command
+port, although it may still hold ``res_ready`` low for any length of time.
 
 The host must not send the data beats of a query load whose header has an illegal row count, because they would be
 decoded as commands.
@@ -26,9 +34,10 @@ inside the block. Each must be held low for at least its minimum length in cycle
 Resets in the specification. Either domain can be reset alone, and when both are reset together their order of
 release is free.
 
-After ``rst_n`` the block clears its heap banks for about 256 cycles and holds the stream off meanwhile. A query
-must be loaded again before the next scan. After ``rst_ring_n`` the ring master must wait before it sends the first
-word, as stated under Resets at the ports in the interface document.
+After ``rst_n`` the block clears its heap banks for 256 cycles. Commands are accepted meanwhile, but the stream is
+held off and no scan starts until the clear has finished. A query must be loaded again before the next scan. After
+``rst_ring_n`` the ring master must wait before it sends the first word, as stated under Resets at the ports in the
+interface document.
 
 Register ring
 -------------
@@ -58,10 +67,14 @@ In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0, and 
 For test, the modes ``func``, ``capture`` and ``shift`` are set by ``scan_en`` and ``test_mode`` as listed under
 Modes and scan in the specification. The eight chains are shifted at 100 MHz on both clocks, chains 0 to 6 on
 ``clk`` and chain 7 on ``clk_ring``. With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
-``rst_ring_n`` straight through, so the tester controls both resets directly.
+``rst_ring_n`` straight through, so the tester controls both resets directly. Each reset then reaches the ready and
+valid outputs of its domain through logic alone, and it is timed as an input with 50 ps outside.
 
 Simulation
 ----------
 
 A chip-level simulation must use the project's models of ``fakeram7_64x256`` and ``fakeram_256x128`` (in
 ``sim/``). The kit ships no model of the first, and its model of the second ORs each write into the old word.
+
+In a four-state simulation ``scan_out`` can stay unknown after reset, because in ``func`` it shows the last flop of
+each chain, which no reset clears. The block's own checks leave it out for that reason.

@@ -29,8 +29,8 @@ Ports
      - in
      - 1
      - ``clk``
-     - asynchronous
-     - core reset, active low
+     - 50 ps
+     - core reset, active low, asynchronous
    * - ``vec_data``
      - in
      - 256
@@ -101,8 +101,8 @@ Ports
      - in
      - 1
      - ``clk_ring``
-     - asynchronous
-     - ring reset, active low
+     - 50 ps
+     - ring reset, active low, asynchronous
    * - ``ring_in_data``
      - in
      - 16
@@ -160,9 +160,12 @@ Ports
 
 The outside delay is the part of the period spent outside the block, for inputs and outputs alike, counted from
 the mean clock arrival at the block's registers. The inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the outputs
-drive 10 fF. The scan ports are timed on the clock of their chain, with 3.0 ns outside in ``shift``. Each output
-comes from a flop, at most through an AND with the inverted synchronized reset, so no
-path runs from an input to an output through logic alone.
+drive 10 fF. The scan ports are timed on the clock of their chain, with 3.0 ns outside in ``shift``. The resets
+may change at any time, and their paths into registers are bounded by one ``clk`` period. Each output comes from a
+flop, at most through an AND with the inverted synchronized reset, so in ``func`` no path runs from an input to an
+output through logic alone. In ``capture`` and ``shift``, ``test_mode`` bypasses the reset synchronizers, so
+``rst_n`` reaches ``vec_ready``, ``cmd_ready`` and ``res_valid``, and ``rst_ring_n`` reaches ``ring_out_valid``,
+through that AND alone.
 
 Vector stream
 -------------
@@ -171,14 +174,15 @@ Beat k of a vector holds elements 32k to 32k+31, with element 32k+j as a signed 
 scan with N vectors of B beats takes exactly N x B beats, vector after vector. The port carries no vector marker,
 so vector boundaries follow from the beat count alone.
 
-``vec_ready`` is high only while a scan is streaming (its descriptor is running and not all last beats of its vectors
-have been accepted), the post-reset clear has finished, ``CONTROL.PAUSE`` is 0 and the candidate queue has room under the
-credit rule of the specification. The engine takes a beat in each cycle in which ``vec_valid`` and ``vec_ready``
-are both high, and it places no other rule on ``vec_valid``. ``vec_ready`` can fall without a transfer. Beats
-offered outside a scan wait until the next scan streams.
+``vec_ready`` is high only while a scan is streaming (its descriptor is running and not all last beats of its
+vectors have been accepted), the post-reset clear has finished, ``CONTROL.PAUSE`` is 0 and the candidate queue has
+room under the credit rule of the specification. The engine has 16 lanes and takes two cycles for each beat, so
+``vec_ready`` is also low in the cycle after each cycle in which it was high. The engine takes a beat in each cycle
+in which ``vec_valid`` and ``vec_ready`` are both high, and it places no other rule on ``vec_valid``.
+``vec_ready`` can fall without a transfer. Beats offered outside a scan wait until the next scan streams.
 
-With 128-dimension vectors, 32 lanes and at most one vector in four passing the filter, ``vec_ready`` stays high
-through the scan. With 16 lanes it is high at most every second cycle.
+While a scan streams without a pause, ``vec_ready`` is high in every second cycle (17.0 GB/s), because the heap
+banks keep up with any share of passing vectors.
 
 Commands
 --------
@@ -290,11 +294,15 @@ draining), and at most one further descriptor is held.
   the post-reset clear. Otherwise it is held, and it starts when the trailer of the running scan has been accepted
   at the result port.
 * An illegal descriptor keeps its place in this order, so its trailer follows the trailers of all earlier scans.
-* A query load (its header and data beats) is accepted only when no descriptor is held and the running scan, if
-  any, has had its last beat accepted and that beat has left S1, so that the query SRAM is no longer read. Until
-  then the header waits at the port, and the commands behind it wait too.
+  It also waits for the end of the post-reset clear.
+* A query load (its header and data beats) is accepted only when no descriptor is held and the final beat of the
+  running scan, if any, has been counted. The query row of that beat has then been read, and the query SRAM can be
+  written from the next cycle. Until then the header waits at the port, and the commands behind it wait too.
 * ``cmd_ready`` is a flop. It can be low for a cycle in which a beat could have been accepted, and it is not high
-  when the beat at the port would have to be refused.
+  when the beat at the port would have to be refused. A descriptor offered while a scan streams can lose one cycle
+  at the port in this way.
+* ``cmd_ready`` resets high, so it is high in the first cycle out of a core reset. It is ANDed with the inverted
+  synchronized reset at the port, so no beat is taken while the reset lasts.
 
 Result stream
 -------------
@@ -372,14 +380,16 @@ Node behaviour
   is sent.
 * All other frames (other node ids, responses, kind 3) are forwarded unchanged and in order, one cycle later, or
   later while the forwarding buffer holds words.
-* A response starts only in a cycle in which the ring input is idle and the forwarding buffer is empty. Words that
-  arrive while it is sent wait in a two-word forwarding buffer, which empties in later idle slots. No word is lost,
-  reordered or merged.
+* A response starts only in a cycle in which the ring input is idle and the forwarding buffer is empty. Its header
+  takes that idle slot, so at most one arriving word is displaced, by its data word. That word waits in a one-word
+  forwarding buffer, and the words behind it are forwarded one cycle later than usual until an idle slot empties
+  the buffer. No word is lost, reordered or merged.
 * One request may be outstanding, from the cycle it is taken off until its response has been sent. A request that
-  arrives while one is outstanding is answered ``BUSY``. A request that arrives while a ``BUSY`` answer is also
+  arrives while one is outstanding is answered ``BUSY``.
+* While the node sees the core in reset, all requests are answered ``CORE_RESET``.
+* A ``BUSY`` or ``CORE_RESET`` answer waits in a single slot. A request that arrives while that slot is still
   waiting to be sent is dropped, so the ring master must wait for each answer before it sends the next request to
   this node.
-* While the node sees the core in reset, all requests are answered ``CORE_RESET``.
 
 With an idle ring the response to a request leaves a few ring cycles after the request's data word, because the
 request and its acknowledge each pass a two-flop synchronizer.
@@ -453,16 +463,23 @@ Registers are 16 bits wide at 8-bit word addresses.
      - ``STALLS_LO``, ``STALLS_HI``
      - RO, a write to LO clears
      - 0
-     - cycles in which a scan is streaming and ``vec_ready`` is low
+     - cycles in which a scan is streaming and ``vec_ready`` is low, except the cycle after each cycle with
+       ``vec_ready`` high, which the two-cycle beat rate holds low
 
-``STATUS`` reads 0x0011 after a core reset while the post-reset clear runs, and 0x0010 once it has finished. A
-write of 1 to an ``ERROR`` bit clears it. Each counter is 32 bits wide. A read of LO returns bits 15:0 and captures
-bits 31:16 in a shadow of that counter, which the next read of HI returns. The shadow changes only on a read of LO
-and is 0 after a core reset. A write to LO clears the counter whatever the data.
+``STATUS`` reads 0x0011 after a core reset while the post-reset clear runs, and 0x0010 once it has finished. Bit 1
+is registered, so it shows whether the scan was streaming in the previous cycle. Bit 2 is set while a descriptor is
+running and bit 1 is clear. It is therefore also set in the first two cycles of a scan and while the trailer of an
+illegal descriptor is pending. A running scan always shows bit 1 or bit 2.
+
+A write of 1 to an ``ERROR`` bit clears it. Each counter is 32 bits wide. A read of LO returns bits 15:0 and
+captures bits 31:16 in a shadow of that counter, which the next read of HI returns. The shadow changes only on a
+read of LO and is 0 after a core reset. A write to LO clears the counter whatever the data, and leaves the shadow
+unchanged.
 
 ``INSERTS`` counts exactly the inserts that a bank performs. In index order within a bank, a vector whose score
 reaches THRESHOLD is inserted when fewer than K entries are held or when its key beats the K-th best key held, so
-the count does not depend on timing. ``STALLS`` depends on timing, so a checker can only bound it.
+the count at the end of a scan does not depend on timing. The inserts of a cycle are added one cycle later.
+``STALLS`` depends on timing, so a checker can only bound it.
 
 A write to an RO register and any access to an address not listed (0x07, 0x10 to 0xFF) has no effect and is
 answered ``BAD_ADDRESS`` with data 0. A core reset returns all registers to their reset values, and a ring reset
@@ -527,14 +544,14 @@ Concurrent requests
    * - Requests
      - Outcome
    * - query SRAM write and scan read
-     - Not in the same cycle. A query load waits at its header until no descriptor is held and the last beat of
-       the running scan has left S1.
+     - Not in the same cycle. A query load waits at its header until no descriptor is held and the final beat of
+       the running scan has been counted, after which the scan reads no further row.
    * - load Q1, scan A, scan B, load Q2, scan C
-     - A and B are scored with Q1 and C with Q2. The header of Q2 waits while B is held, and then until the last
-       beat of B has left S1. C waits behind Q2.
+     - A and B are scored with Q1 and C with Q2. The header of Q2 waits while B is held, and then until the final
+       beat of B has been counted. C waits behind Q2.
    * - scan A, load Q2, scan B sent back to back with ``res_ready`` low
-     - Q2 is accepted once the last beat of A has left S1, before any result of A is read. B is then held until
-       the trailer of A is accepted.
+     - Q2 is accepted once the final beat of A has been counted, before any result of A is read. B is then held
+       until the trailer of A is accepted.
    * - heap SRAM insert, drain and clear
      - They do not overlap. The stream is held off during the post-reset clear, and a drain starts only when all
        vectors of the scan have been decided, the queue is empty and all banks are idle.
@@ -542,7 +559,8 @@ Concurrent requests
      - A descriptor is held if the hold register is free, and otherwise waits at the port. A query load follows
        the rule above. An unknown opcode is consumed in its turn.
    * - a command during the post-reset clear
-     - A descriptor is accepted and starts when the clear has finished. A query load proceeds.
+     - A descriptor is accepted and starts when the clear has finished, and the trailer of an illegal descriptor
+       waits for the same. A query load proceeds.
    * - a command during a drain
      - A query load proceeds. A descriptor is held until the trailer has been accepted.
    * - a result beat held by ``res_ready``
@@ -554,15 +572,17 @@ Concurrent requests
    * - a core set and a ring clear of one ``ERROR`` bit in the same cycle
      - The set wins and the bit stays 1.
    * - a ring clear and an increment of one counter in the same cycle
-     - The clear wins and the counter reads 0.
+     - The clear wins and the counter reads 0. ``INSERTS`` adds the inserts of a cycle one cycle later, so its
+       clear discards the inserts of the cycle before it, and those of the cycle of the clear are counted after
+       it.
    * - a counter read as LO and then HI while it counts
      - HI returns the shadow captured by the LO read, so the pair is one consistent 32-bit value.
    * - a write of ``CONTROL.PAUSE`` during a scan
-     - ``vec_ready`` is low from the cycle after the core performs the write, before the response leaves the node.
+     - ``vec_ready`` falls three cycles after the core performs the write, before the response leaves the node.
        The stalled cycles count in ``STALLS``.
    * - a ring response and an arriving frame
-     - The response starts only in an idle input cycle with the forwarding buffer empty, and words that arrive while
-       it is sent wait in the two-word forwarding buffer.
+     - The response starts only in an idle input cycle with the forwarding buffer empty. The one word that its data
+       word displaces waits in the one-word forwarding buffer.
    * - two requests to this node
      - The second is answered ``BUSY`` while the first is outstanding, and a third is dropped while that answer
        also waits.
@@ -576,13 +596,15 @@ reset. At the ports a reset shows as follows.
 * ``rst_n`` takes effect two ``clk`` edges after it falls (three if the first synchronizer flop is metastable).
   From that cycle ``vec_ready``, ``cmd_ready`` and ``res_valid`` are low. Beats accepted before that cycle are part
   of the state that the reset discards.
-* The core leaves reset two or three ``clk`` edges after ``rst_n`` rises. ``cmd_ready`` can be high from the next
-  cycle, ``vec_ready`` stays low until the post-reset clear has finished (about 256 cycles) and a scan is
+* The core leaves reset two or three ``clk`` edges after ``rst_n`` rises. ``cmd_ready`` is high in the first cycle
+  out of reset, ``vec_ready`` stays low until the post-reset clear has finished (256 cycles) and a scan is
   streaming, and ``QUERY_ROWS`` is 0, so a scan must follow a new query load.
 * The ring node sees the core reset through a synchronizer, up to three ``clk_ring`` cycles later than the core.
   Requests that arrive in that window after ``rst_n`` rises can still be answered ``CORE_RESET``. A request that is
-  outstanding when ``rst_n`` falls is answered once, with its normal response if the core performed it before the
-  reset, and otherwise with ``CORE_RESET``.
+  outstanding when ``rst_n`` falls is answered once. The answer is ``CORE_RESET`` whenever the node sees the reset
+  no later than the acknowledge, even if the core performed the access just before the reset, and the normal
+  response otherwise. A ``CORE_RESET`` answer thus leaves open whether the access was performed, but the reset
+  returns every register to its reset value, so no effect of the access remains.
 * ``rst_ring_n`` takes effect two or three ``clk_ring`` edges after it falls. ``ring_out_valid`` is then low, and
   words held in the node or arriving during the reset are lost. A request that is outstanding when the ring reset
   arrives gets no response, and it is performed at most once.

@@ -5,7 +5,7 @@ Levanzo-TKF is the near-memory top-k filter engine of a CXL Type 3 memory expand
 channel. A scan streams a region of stored INT8 vectors past one query, scores each vector exactly and keeps the
 best candidates in four min-heaps, which are then drained to the host for re-ranking. The block is one flat hard
 macro in ASAP7 (top and sign-off level ``levanzo_tkf``), timed at 941 ps (1.0625 GHz) on the core clock at SS,
-0.63 V, 100 C, with about 48,000 cells and five SRAM macros.
+0.63 V, 100 C, and planned at about 48,000 cells and five SRAM macros.
 
 The ports, command formats, result formats and registers are specified in *Levanzo-TKF interface*, and the rules
 for the surrounding chip in *Levanzo-TKF integration notes*.
@@ -44,14 +44,14 @@ Units
    * - ``levanzo_tkf``
      - top level, wiring only
    * - ``tkf_pkg``
-     - parameters (``LANES``, planned 32, accepted from 16 to 32), the entry type and the code constants
+     - parameters (``LANES`` = 16, see Latency and throughput), the entry type and the code constants
    * - ``tkf_vec_in``
      - stream landing registers, beat and vector counters, ``vec_ready`` and its credit rule
    * - ``tkf_query``
      - query SRAM (``tkf_sram_query`` around ``fakeram7_64x256``), written from the command port and read by beat
        number
    * - ``tkf_lane``
-     - one INT8 x INT8 multiply with operand isolation and its own clock gates (``LANES`` copies)
+     - one INT8 x INT8 multiply with operand isolation and its own clock gates (16 copies)
    * - ``tkf_reduce``
      - first carry-save levels of the adder tree over the lane products
    * - ``tkf_accum``
@@ -59,7 +59,7 @@ Units
    * - ``tkf_filter``
      - threshold and bank-root compare, decision register
    * - ``tkf_cand_queue``
-     - 16-entry candidate queue with oldest-first dispatch per bank
+     - 16-entry candidate queue with a registered grant, one output bus and oldest-first dispatch per bank
    * - ``tkf_heap_bank``
      - one heap bank (``tkf_sram_heap`` around ``fakeram_256x128``), insert, drain and post-reset clear, four
        copies
@@ -80,8 +80,10 @@ the RTL.
 Pipeline
 --------
 
-Beat k of a vector meets query row k. The pipeline does not stall. Back-pressure is applied only at the stream port,
-so no stall signal fans out to the lanes.
+Beat k of a vector meets query row k. The array has 16 lanes, so each beat passes it twice, elements 0 to 15
+with the lower half of the query row and then elements 16 to 31 with the upper half, in consecutive cycles. The
+pipeline does not stall. Back-pressure is applied only at the stream port, so no stall signal fans out to the
+lanes.
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +96,14 @@ so no stall signal fans out to the lanes.
      - ``vec_data`` at the pins, and the query SRAM is read at the beat number held in a flop
      - beat and valid flag in the landing registers
    * - S1
-     - query row on the SRAM output, beat in the landing registers
+     - beat in the landing registers, query row on the SRAM output, one half of each for the pass
      - lane operands
    * - S2
-     - 32 signed 8 x 8 multiplies with their final add, isolated in an idle lane
-     - 32 products of 16 bits
+     - 16 signed 8 x 8 multiplies with their final add, isolated in an idle lane
+     - 16 products of 16 bits
    * - S3
-     - first carry-save levels of the reduction
-     - carry-save rows
+     - four carry-save levels of the reduction
+     - four carry-save rows
    * - S4
      - remaining levels with the accumulator as one more operand, final add
      - 32-bit score and last-beat flag
@@ -109,8 +111,10 @@ so no stall signal fans out to the lanes.
      - compare with the threshold and with the root of bank (index mod 4)
      - filter decision
 
-The query SRAM is read whenever the registered ``vec_ready`` is high during a scan, whether a beat arrives or not,
-because ``vec_valid`` arrives too late in the cycle to gate the read.
+The query SRAM is read in each cycle in which the registered ``vec_ready`` is high during a scan, and again in
+the cycle after for the second pass, whether a beat arrives or not, because ``vec_valid`` arrives too late in the
+cycle to gate the read. The beat counter that addresses the read counts a beat one cycle after it lands, so the
+second read still sees the row number of its own beat.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -134,23 +138,32 @@ Stage budget
    * - logic per stage
      - about 750
 
-A 32-operand carry-save tree takes eight levels of 3:2 adders, 600 to 750 ps at SS, and the final add of about
-21 bits takes about another 180 ps. The tree is therefore split over S3 and S4, the full products are registered
-in S2, and the accumulator loop closes inside S4.
+A carry-save tree over 32 products takes eight levels of 3:2 adders, 600 to 750 ps at SS, and the final add
+takes about another 180 ps, so one stage cannot hold it. The full products are registered in S2, the tree is
+split over S3 and S4, and the accumulator loop closes inside S4. With 16 lanes, S3 reduces the 16 products to
+four rows in four levels (16, 11, 8, 6 and 4 operands), and S4 takes those rows, the running score and a bias
+constant through three more levels to the final 32-bit add. With 32 lanes S3 would need six levels.
+
+Each product enters the tree with its sign bit inverted, which adds 2^15 and makes every operand non-negative, so
+no sign extension runs through the tree. The bias constant in S4 (-16 x 2^15 per pass) removes it again.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The filter decision is registered 6 cycles after the last beat of a vector is at the port with 32 lanes. With 16
-lanes each beat passes the array twice (elements 0 to 15, then 16 to 31), ``vec_ready`` is high at most every
-second cycle, and the decision is registered after 7 cycles. The required limit is 8 cycles, so at most one stage
-may be added to the pipeline, and only at 32 lanes. An RTL assertion holds the latency to 8 cycles.
+The lane count is 16. The first synthesis gave 61,369 cells at 32 lanes and 52,779 at 16 (run r01), and 16 is
+the setting nearer the planned 48,000 cells.
 
-With 128-dimension vectors and 32 lanes the engine takes one beat per cycle, that is one vector every four cycles
-and 34.0 GB/s (32 bytes at 1.0625 GHz), which is the channel's sustained read rate. This rate holds as long as at
-most one vector in four passes the filter, for the reason given under Heap bank. With 16 lanes the engine takes a
-beat every second cycle (17.0 GB/s). The sustained stream efficiency, the accepted beats x 32 / (cycles x lanes)
-over the sustained phase of the workload run, must be at least 0.99.
+Because each beat takes two passes, ``vec_ready`` is high at most every second cycle, and the engine takes one beat
+every two cycles, 17.0 GB/s (32 bytes every two cycles at 1.0625 GHz). With 128-dimension vectors this is one vector
+every eight cycles. The heap banks keep up with this rate for any share of passing vectors, as shown under Heap
+bank, so the candidate queue does not hold the stream off. The sustained stream efficiency, the accepted beats x 32
+/ (cycles x lanes) over the sustained phase of the workload run, must be at least 0.99.
+
+The filter decision is registered 7 cycles after the last beat of a vector is at the port. The required limit is
+8 cycles. RTL assertions check that each decision comes exactly 7 cycles after its last beat and that this
+latency is within the limit. At 32 lanes the decision would come after 6 cycles and the stream would take one
+beat per cycle (34.0 GB/s, the channel's sustained read rate). One stage may be added to the pipeline only at 32
+lanes.
 
 Filter and candidate queue
 --------------------------
@@ -161,15 +174,23 @@ root seen by the filter can be stale by the inserts still queued for that bank. 
 candidates through, so the bank compares each candidate again with its current root when it takes it, and drops
 it if it no longer beats the root.
 
-The queue holds 16 entries of score, index and bank. Each bank that is idle takes the oldest queued entry of its
-own bank, so a busy bank holds off only its own candidates. A passing decision is pushed without a handshake,
-because room for it was reserved when its vector was accepted.
+The queue holds 16 entries of score, index and bank, and a push goes into the lowest free entry. A passing
+decision is pushed without a handshake, because room for it was reserved when its vector was accepted. An age
+matrix records which entry was written first.
+
+The queue has one output bus shared by the four banks. Its grant is registered one cycle ahead, so that the bus
+and the valid to each bank come from flops. The grant goes to the oldest entry among the banks that are ready and
+not taking a candidate in the current cycle, and a bank takes its candidate one cycle after it becomes ready. A
+busy bank therefore holds off only its own candidates, and the candidates of each bank leave in the order in which
+they were pushed. A candidate pushed for a ready bank with nothing older to take is granted at once and taken in
+the next cycle.
 
 ``vec_ready`` is a flop output. Each vector whose last beat has been accepted and whose decision is still pending
-holds a reserved queue entry. ``vec_ready`` is set only while the free entries exceed those reservations by at
-least one, plus the margin that the registered ``vec_ready`` needs for a last beat accepted in the cycle in which
-it falls. The queue therefore cannot overflow, which an RTL assertion checks. The same flop is also low while no
-scan is streaming, during the post-reset clear and while ``CONTROL.PAUSE`` is set.
+holds a reserved queue entry, and ``vec_ready`` is set only while the free entries exceed those reservations. No
+extra entry is held for a last beat in flight. A vector has at least two beats, so the next last beat can be
+accepted only after the previous one has been counted. The queue therefore cannot overflow, which RTL assertions
+check. The same flop is also low while no scan is streaming, during the post-reset clear, while
+``CONTROL.PAUSE`` is set and, with 16 lanes, in the cycle after each cycle in which it was high.
 
 Heap bank
 ---------
@@ -177,26 +198,45 @@ Heap bank
 Structure
 ~~~~~~~~~
 
-A bank uses node numbers 1 to 511, with nodes 2n and 2n+1 as the children of node n. The root (node 1) and nodes
-2 to 7 are held in flops. Row r of the bank SRAM holds the sibling pair of nodes 2r (bits 63:0) and 2r+1
-(bits 127:64), for r from 4 to 255, so the SRAM holds the six levels from node 8 to node 511.
+A bank uses node numbers 1 to 511, with nodes 2n and 2n+1 as the children of node n. Level n of the heap holds
+nodes 2^n to 2^(n+1)-1. The root (node 1, level 0) and levels 1 and 2 (nodes 2 to 7) are held in flops. Row r of
+the bank SRAM holds the sibling pair of nodes 2r (bits 63:0) and 2r+1 (bits 127:64), for r from 4 to 255, so the
+SRAM holds levels 3 to 8, from node 8 to node 511.
 
 Node n is in use when n is at most K. All nodes start empty, so an insert always replaces the root and sifts the
 new key down. In the child compare a node above K counts as above every key, and a node whose children are both
 above K is a leaf. With an even K this keeps node K+1 out of the heap. The drain skips nodes above K.
 
+``scan_k`` is routed across the block from the command unit, so each bank keeps its own copy of K, with the in-use
+masks of nodes 1 to 7 and of levels 3 to 8, and only the copy feeds the compares. The copy is taken in each cycle
+in which ``scan_k`` differs from it. ``scan_k`` changes only at a scan start, before the first candidate can
+arrive, and an RTL assertion checks that no candidate is taken while the copy is out of date.
+
+The controller has the states clear, idle, insert and drain. During an insert a one-hot cycle register marks
+the cycle since the take.
+
 Insert
 ~~~~~~
 
-A bank takes a candidate from the queue only when it is idle, and compares it again with its current root.
-The new key is held only in a carry register. The sift-down follows the path of smaller children, which does not
-depend on the new key, so the path through the three flop levels is resolved in the dispatch cycle and the first
-SRAM read starts at once. The root is written exactly once per insert, with the smaller of the new key and its
-smaller child. The root that the filter reads therefore stays at or below the true minimum, and it holds the new
-key only when the new key is the minimum.
+A bank takes a candidate from the queue only when it is idle. In the take cycle the candidate is loaded into the
+carry register, and the path of smaller children through levels 1 and 2 is registered. That path does not depend
+on the new key, so the read of the level 3 row on the path is issued in the same cycle, before it is known whether
+the insert goes ahead. In cycle 1 (dispatch) the carry is compared with the current root and with the smaller
+children of levels 1 and 2, and the results are registered. A candidate that no longer beats the root is dropped
+there, and the bank is idle again in cycle 2. Otherwise the root and level 1 are written in cycle 2 and the level 2
+node on the path in cycle 3.
 
-Each SRAM level then takes one read and one write on the single port. The next read address can come from the read
-data through one key compare and select, which is the only SRAM input that is not driven from a flop.
+The root is written once per insert, with the smaller of the new key and its smaller child. Until then
+the filter reads the old root, which is not above the new minimum. The root therefore never rises above the true
+minimum, and it holds the new key only when the new key is the minimum.
+
+The six SRAM levels each take one read and one write on the single port. Over cycles 1 to 12 the accesses are R3,
+R4, R5, R6, W3, W4, R7, R8, W5, W6, W7 and W8, where Rn reads and Wn writes the row of level n on the path. The read
+data of a level arrives in the cycle after its read. The read of levels 4, 5, 6 and 8 is addressed from the read
+data of the level above through one compare of the two siblings and a select, which is the only SRAM input that is
+not driven from a flop. The compares of the carry with the two siblings run beside that compare, and the write data
+selects are registered a cycle ahead. An insert ends early once the carry stops moving. Levels above K are not read,
+so the carry stops there.
 
 .. list-table::
    :header-rows: 1
@@ -204,54 +244,61 @@ data through one key compare and select, which is the only SRAM input that is no
 
    * - Step
      - Cycles
-   * - dispatch: compare with the current root, path through nodes 1 to 7, first SRAM read issued
+   * - take, carry loaded, level 3 read issued
      - 1
-   * - six SRAM levels, one read and one write each
+   * - dispatch compares, then SRAM accesses to the last write
      - 12
-   * - last write and return to idle
-     - about 1
-   * - insert, at most
-     - about 14
+   * - insert in the bank, at most
+     - 13
+   * - take to the next take through the queue's registered grant, at most
+     - 14
    * - required limit
      - 28
 
-An RTL assertion holds each insert to 28 cycles. The bench run ``onebank`` checks the 14 cycles indirectly,
-because an insert longer than 16 cycles would hold the stream off in that run.
+A unit testbench of the bank measured from 2 to 13 cycles in the bank and from 3 to 14 from take to take. An RTL
+assertion holds each insert to 28 cycles.
 
 At 128 dimensions the worst legal pattern is every fourth vector passing with all of them in one bank (indices 0,
-4, 8 and so on). That bank then receives one candidate every 16 cycles. An insert of at most 14 cycles finishes
-before the next candidate arrives, so the queue does not grow and the stream is not held off. With all eight
-lower levels in the SRAM an insert would need 16 accesses plus dispatch, about 18 cycles, and the stream would
-fall to 16/18 = 0.89 beats per cycle once the queue had filled.
+4, 8 and so on). With 16 lanes a vector arrives at most every eight cycles, so that bank receives a candidate at
+most every 32 cycles. An insert of at most 14 cycles from take to take finishes well before the next candidate,
+and it also fits the 16 cycles of the same pattern at 32 lanes. With all eight lower levels in the SRAM an insert
+would need 16 accesses plus dispatch, about 18 cycles, and at 32 lanes the stream would fall to 16/18 = 0.89
+beats per cycle once the queue had filled.
+
+Consecutive indices go to different banks, so at 16 lanes a bank receives at most one candidate every 16 cycles,
+even with 64-dimension vectors that all pass. The queue then never holds more than a few entries.
 
 Drain and clear
 ~~~~~~~~~~~~~~~
 
-On a drain request the bank visits nodes 1 to K in node order, sends each non-empty node as one result beat and
-writes each SRAM row back empty, and the flop nodes are set empty. Rows above K/2 hold only empty nodes and are not
-visited. A drained bank is therefore ready for the next scan. After a core reset each bank writes all 256 rows
-empty (about 256 cycles), and the stream is held off until all four banks have finished. Inserts, drains and the
-clear do not overlap in a bank, because the stream is held off during the clear and a drain starts only when the
-queue is empty and all banks are idle.
+On a drain request the bank visits nodes 1 to K in node order and sends each non-empty node as one result beat,
+through a clock-gated output register. The SRAM rows are read ahead into two row buffers, and each row is written
+back empty in the cycle after its read. The flop nodes are set empty. Rows above K/2 hold only empty nodes and are
+not visited. A drained bank is therefore ready for the next scan.
+
+After a core reset each bank writes all 256 rows empty, one per cycle, with ``clear_busy`` high for those 256
+cycles. The stream is held off and no descriptor starts until all four banks have finished. Inserts, drains and
+the clear do not overlap in a bank, because the stream is held off during the clear and a drain starts only when
+the queue is empty and all banks are idle.
 
 Memories
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 16 20 22
+   :widths: 30 18 14 16 22
 
    * - Instance
      - Macro
      - Words x bits
      - Size (um)
      - Use
-   * - ``u_query``
+   * - ``u_query.u_sram.u_ram``
      - ``fakeram7_64x256``
      - 64 x 256
      - 33.25 x 46.8
      - query, row k for beat k
-   * - ``u_bank[0..3].u_heap``
+   * - ``u_bank[0..3].u_heap_bank.u_heap.u_ram``
      - ``fakeram_256x128``
      - 256 x 128
      - 16.72 x 84.0
@@ -310,7 +357,7 @@ which the ring node synchronizes in turn. These are the only signals that cross 
      - ``clk``
      - ``clk_ring``
      - ``tkf_sync``
-   * - read data and status (24 bits)
+   * - read data and error flag (17 bits)
      - ``clk``
      - ``clk_ring``
      - held until the next request
@@ -329,10 +376,16 @@ which the ring node synchronizes in turn. These are the only signals that cross 
 
 The held data is read only after the phase change has passed the two synchronizer flops. Every path between the
 two clocks is bounded by a maximum delay of one ``clk`` period (941 ps) in both directions, which is shorter than
-the two synchronizer stages of either clock, so the data has settled before the phase change is seen. The paths
-from ``rst_n`` and ``rst_ring_n`` to the first synchronizer stage have the same bound.
-``ring_node_id`` is a static strap sampled only in the ring domain, and ``scan_en`` and ``test_mode`` are static
-in each mode.
+the two synchronizer stages of either clock, so the data has settled before the phase change is seen.
+
+The request flops of the ring node (write flag, address and write data) have no reset, so that a ring reset
+cannot change them under a core access that is still in progress. The core's acknowledge data is not reset by a
+core reset either, and its clock gate opens only on a performed access, because the ring node may still read it
+for a request that the core performed just before the reset.
+
+The SDC gives ``rst_n`` and ``rst_ring_n`` an input delay of 50 ps and bounds their paths into registers by one
+``clk`` period, without a hold check. ``ring_node_id`` is a static strap sampled only in the ring domain, and
+``scan_en`` and ``test_mode`` are static in each mode.
 
 Resets
 ------
@@ -342,7 +395,12 @@ asserted and released synchronously through ``tkf_reset_sync``, two flops on the
 running, because the ASAP7 scan flops have no asynchronous reset and an asynchronous assertion would reach the D
 pins of the whole domain at a random time. Every ready and valid output is the AND of its flop and the inverted
 synchronized reset, so no port accepts a transfer in a cycle in which the logic behind it is in reset. The
-synchronized reset is ORed into each functional clock-gate enable, so gated flops are reset too.
+synchronized reset is ORed into each functional clock-gate enable, so gated flops are reset too. The one exception
+is the gate of the core's acknowledge data, described under Clocks and crossings.
+
+In ``capture`` and ``shift``, ``test_mode`` bypasses the synchronizers, so each reset reaches the ready and valid
+outputs of its domain through the AND gate alone. These are the only paths from an input to an output, and the SDC
+times them with the reset's 50 ps input delay and the output budget of the port.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -350,15 +408,18 @@ Core reset alone
 All core state returns to its reset value. The CSRs are reset, the query becomes invalid (``QUERY_ROWS`` = 0),
 and queued commands, the running scan, the held descriptor and results in flight are lost. ``vec_ready``,
 ``cmd_ready`` and ``res_valid`` are low from the cycle in which the synchronized reset is asserted. After release
-the banks run the post-reset clear, during which commands are accepted but ``vec_ready`` stays low.
+the banks run the post-reset clear. Commands are accepted during the clear, but ``vec_ready`` stays low and no
+descriptor starts until it has finished, which also delays the trailer of an illegal descriptor.
 
 The ring domain keeps running. While the ring node sees the core reset through its synchronizer it answers all
 requests with ``CORE_RESET``. A request that is outstanding when the node sees the core reset is ended with
-``CORE_RESET``, and the node ignores the acknowledge until the two phases agree again. While the core is in reset it
-copies the synchronized request phase into its own phases and performs nothing, so no request is performed
-twice or from reset values. The acknowledge phase changes at least one ``clk`` cycle after the core reset that the
-ring node synchronizes, so the node cannot see that copy before the reset itself. When it sees both in the same
-cycle, the reset takes precedence.
+``CORE_RESET``, and the node ignores the acknowledge until the two phases agree again. This also happens to a
+request that the core performed just before the reset, if the node sees the reset no later than the acknowledge.
+When the node sees the reset and an acknowledge in the same cycle, the reset wins.
+
+While the core is in reset it copies the synchronized request phase into its own phases and performs nothing, so
+no request is performed twice or from reset values. The acknowledge phase changes at least one ``clk`` cycle after
+the core reset that the ring node synchronizes, so the node cannot see that copy before the reset itself.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -462,8 +523,8 @@ placement, and the RTL ties ``scan_out`` low until then.
 Clock gating and power
 ----------------------
 
-Each wide register group sits behind a clock gate. The functional enable of each gate is ORed with the
-synchronized reset of its domain, and its test enable is ``scan_en``.
+Each register group sits behind a clock gate. The functional enable of each gate is ORed with the synchronized
+reset of its domain, except the acknowledge gate, and its test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -472,63 +533,110 @@ synchronized reset of its domain, and its test enable is ``scan_en``.
    * - Register group
      - Gate
      - Enable
-   * - landing data registers, beat and vector counters
-     - landing gates, in the band at the pins
+   * - landing data registers
+     - eight LVT gates, one for each 32 flops, in the band at the pins
      - ``vec_valid`` AND the registered ``vec_ready``
+   * - beat and vector counters, vector index
+     - count gate
+     - a landed beat, or a scan start
    * - lane operand registers
      - one gate per lane
-     - operand load of that lane
+     - a pass in S1
    * - lane product registers
      - one gate per lane
-     - product load of that lane
+     - a pass in S2
    * - S3 carry-save rows
-     - S3 gate
-     - S2 valid
-   * - S4 accumulator, score and flags
-     - S4 gate
-     - S3 valid
-   * - S5 decision and pushed entry
-     - S5 gate
-     - score valid
+     - rows gate
+     - a pass in S3
+   * - S4 running score
+     - score gate
+     - a pass in S4
+   * - vector index in S2 to S5
+     - one gate per stage
+     - last pass in the stage before
+   * - S5 candidate entry and bank
+     - entry gate
+     - a final score
    * - candidate queue entries
      - one gate per entry
      - write of that entry
-   * - candidate queue order and valid state
+   * - candidate queue valid bits, count and grant
      - queue control gate
-     - push or pop
-   * - heap flop nodes 1 to 7, carry register, controller, SRAM input registers
-     - gates of each bank
-     - the bank is inserting, draining or clearing, or is offered a candidate or a drain
-   * - command beat register, query row assembly and query write registers
-     - command gate
-     - accepted command beat
-   * - running and held descriptors
-     - descriptor gates
-     - descriptor load
-   * - CSRs and counter shadows
+     - a push, or a queue that is not empty
+   * - candidate queue age matrix
+     - age gate
+     - a push
+   * - heap copy of K and its masks
+     - K gate of each bank
+     - ``scan_k`` differs from the copy
+   * - heap controller, cycle register, SRAM address and control
+     - controller gate of each bank
+     - the bank is not idle, takes a candidate or is asked to drain
+   * - heap carry register and path selects
+     - carry gate of each bank
+     - take
+   * - heap nodes 1 to 7
+     - one gate per node
+     - write of that node, or the clear
+   * - heap row buffers
+     - two gates per bank
+     - read data of an insert or drain
+   * - heap SRAM write data
+     - write-data gate of each bank
+     - a write coming up, the clear or a drain start
+   * - heap drain output register
+     - drain gate of each bank
+     - output load
+   * - query load state, row counter and ``QUERY_ROWS``
+     - load gate
+     - load header, data beat or row write
+   * - held descriptor, lower half of a query row (shared flops)
+     - stage gate
+     - accepted descriptor or lower data beat
+   * - upper half of a query row
+     - high gate
+     - upper data beat
+   * - running descriptor
+     - scan gate
+     - scan start
+   * - finish request
+     - finish gate
+     - the sequencer enters finish
+   * - result controller and ``res_valid``
+     - result control gate
+     - a finish request, a drain or a beat in the buffer
+   * - trailer fields
+     - trailer gate
+     - finish request taken
+   * - result head and skid buffers
+     - one gate each
+     - load of that buffer
+   * - ``LAST_STATUS``, ``SCRATCH`` and the counter shadows
      - one gate per register
-     - its write strobe
+     - trailer sent, write, or read of LO
    * - performance counters
      - one gate per counter
      - increment or clear
-   * - ack data of the ring handshake
-     - handshake gate
-     - performed access
-   * - result output buffer and drain path
-     - drain gate
-     - buffer load
+   * - acknowledge data of the ring handshake
+     - acknowledge gate
+     - performed access only
+
+The acknowledge data is the held data of a qualified crossing. Its gate does not open on the core reset, so that
+the ring node can still read the answer to a request that was performed just before the reset.
 
 The SRAMs are enabled only in cycles with an access. Operand isolation holds the multiplier inputs of an idle lane,
 so an idle lane does not toggle. The landing valid flag runs on the ungated clock, so that it falls with
 ``vec_valid`` and a bubble is not taken for a repeated beat. The other flops on the free-running ``clk`` are the
-pipeline valid flags, ``vec_ready`` and its credit count, the command, scan and result state machines with
-``cmd_ready`` and ``res_valid``, the handshake phases and the synchronizers. The ring node is left ungated, and at
-200 MHz its flops cost about a fifth of what the same number costs on ``clk``.
+pipeline valid, first and last flags, ``vec_ready`` with its decision count and pass flags, the state of the
+command unit with ``cmd_ready``, ``CONTROL``, ``ERROR``, the registered streaming flag and the insert sum of the
+register block, the acknowledge phase and the synchronizers. The ring node is left ungated, and at 200 MHz its
+flops cost about a fifth of what the same number costs on ``clk``.
 
 At most about 500 flops may run ungated on ``clk``. At full rate each clocked flop costs about 1.4 fJ a cycle. The
 idle limit of 15% of the full-rate standard-cell power (about 11 mW, an estimate) is about 1.6 mW, which is the
 clock power of about 1,100 flops. The remaining 600 flops' worth is left for the clock tree up to the gates, the
-gate cells themselves and the leakage. The ungated flops are counted after synthesis.
+gate cells themselves and the leakage. The ungated flops are counted in the placed database, and the count is
+given under Measured results.
 
 With the datapath gated, power at one beat in four is about the idle floor plus a quarter of the rest,
 0.15 + 0.25 x 0.85 = 0.36 of the full-rate figure, against the limit of 0.40. Both ratios are estimates until the
@@ -542,8 +650,8 @@ Outline
 ~~~~~~~
 
 The core is a 1.6:1 rectangle with its long edges at the bottom and top, at a starting utilization of 54%. The
-final outline is fixed at RTL freeze from the measured synthesis area, and the figures below are estimates until
-then.
+final outline is fixed at RTL freeze from the measured synthesis area. The table gives the estimate from which the
+plan started.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +673,10 @@ then.
      - 197.6 x 123.5 um
    * - planned core
      - about 200 x 125 um
+
+Synthesis at 16 lanes gave 13,683 um2 of cells and macros (run r01), and the first placement used a core of
+201.744 x 126.090 um. The outline is being corrected so that the floorplan measures 54% after the scan flops have
+been swapped in and the tap cells inserted.
 
 Placement
 ~~~~~~~~~
@@ -630,7 +742,7 @@ Port delays count from the mean clock arrival at the block's registers. The inpu
    * - landing clock-gate check
      - the same path less the lead of the gate's clock pin over its registers (about 40 ps), and the AND with the
        registered ``vec_ready``. This leaves about 25 ps of margin in LVT and about -10 ps in RVT, so these gates
-       are LVT or SLVT and are placed at the pins
+       are LVT, one for each 32 landing flops, and are placed beside their flops at the pins
    * - ``vec_ready`` output
      - 301 ps for the clock-to-output, the reset AND and the wire to the pin
    * - command port
@@ -661,6 +773,90 @@ grid must keep the resistance from the M9 pins to the worst cell below about 0.5
 estimates until the full-rate power has been measured.
 
 The SRAM path budgets and the heap insert timing rest on the typical-only SRAM models and their 10% derate, and
-the IR drop on the assumed macro power, so they remain estimates after sign-off. Cell counts, areas and the outline are estimates
-until synthesis, timing margins until placement, and power until the three power runs on the final netlist.
-None of these runs has been made yet.
+the IR drop on the assumed macro power, so they remain estimates after sign-off. Power remains an estimate until
+the three power runs on the final netlist.
+
+Verification
+------------
+
+The self-checking testbench checks the ports and registers against the reference model in twelve runs, each on
+its own test case. The workload, quarter and idle runs also give the activity for the power runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - 128 dimensions at full rate, at most one vector in four passing, spread over the banks, with the figures of
+       the stream efficiency
+   * - ``quarter``
+     - one beat in four cycles, with bubbles between the beats
+   * - ``idle``
+     - a scan open and waiting for data
+   * - ``onebank``
+     - every fourth vector passing, all in bank 0, with no back-pressure
+   * - ``limits``
+     - 64 and 2,048 dimensions, K of 1, 2, 3, 510 and 511, extreme scores, ties, and a cold heap with same-bank
+       candidates in consecutive decisions
+   * - ``commands``
+     - illegal descriptors, unknown opcodes, bad row counts, result back-pressure and the command orders of the
+       interface document
+   * - ``ring``
+     - every register and its access rule during a scan, busy answers and frames for other nodes
+   * - ``reset_core``, ``reset_ring``, ``reset_both``
+     - each reset alone in mid-traffic and in each cycle of a ring transfer, both together from a random state,
+       all at their minimum lengths, and an access in the first cycle after each reset
+   * - ``random`` (seeds 1 and 2)
+     - a random mix of commands, scans, back-pressure and ring traffic
+
+The RTL assertions check the decision latency, the insert length, the copy of K, the heap nodes above K, the queue
+room and grant, the query writes, the held descriptor and the ring forwarding buffer. They are active only after
+three consecutive cycles of reset, because the state before the first reset is random and a reset synchronizer can
+start with a short false reset.
+
+The four-state reset simulation checks that ``vec_ready``, ``cmd_ready``, ``res_valid``, ``res_last`` and
+``ring_out_valid`` stay known after reset, with random inputs. It leaves ``scan_out`` out, because in
+``func`` the port shows the last flop of a chain, which can hold data that no reset clears.
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - Result
+     - Source
+   * - bench runs
+     - all twelve pass at 16 lanes
+     - bench on the RTL
+   * - stream efficiency
+     - 1.00, at least 0.99 required
+     - bench run ``workload`` (run r01)
+   * - coverage
+     - above 90% of lines and branches
+     - sign-off coverage, passed
+   * - mutants
+     - pass
+     - sign-off mutant check
+   * - cells, flops, clock gates
+     - 51,916, 7,230 and 134
+     - synthesis report at 16 lanes
+   * - flops on the ungated core clock
+     - 59, at most about 500 planned
+     - placed database
+   * - flops in the ring domain
+     - 107
+     - placed database
+   * - setup at SS with ideal clocks
+     - met, WNS +0.8 ps before the heap bank rework, worst back-end path +28.7 ps after it
+     - placed timing
+   * - SLVT share
+     - 3.9%, at most 25% allowed
+     - placed database
+
+The decision latency at 32 lanes (6 cycles) was checked only in a unit testbench. The results of the routed
+design are given in the README.
