@@ -40,6 +40,7 @@ module levanzo_tkf_tb;
   localparam int RES_RANDOM = 1;
   localparam int RES_LOW = 2;
   localparam int RES_STALLS = 3;
+  localparam int RES_PERIODIC = 4;
   localparam int VEC_ALWAYS = 0;
   localparam int VEC_QUARTER = 1;
   localparam int VEC_RANDOM = 2;
@@ -489,6 +490,17 @@ module levanzo_tkf_tb;
         if (res_burst == 0) begin
           res_burst_low = !res_burst_low;
           res_burst = res_burst_low ? 20 + int'(rnd() % 300) : 5 + int'(rnd() % 60);
+        end
+        res_burst--;
+        return !res_burst_low;
+      end
+      // high for param[15:8] cycles, then low for param[7:0]
+      RES_PERIODIC: begin
+        if (res_burst == 0) begin
+          res_burst_low = !res_burst_low;
+          res_burst = res_burst_low ? res_param % 256 : res_param / 256;
+          if (res_burst == 0)
+            res_burst = 1;
         end
         res_burst--;
         return !res_burst_low;

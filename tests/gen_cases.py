@@ -65,6 +65,7 @@ RES_ALWAYS = 0
 RES_RANDOM = 1
 RES_LOW = 2
 RES_STALLS = 3
+RES_PERIODIC = 4
 VEC_ALWAYS = 0
 VEC_QUARTER = 1
 VEC_RANDOM = 2
@@ -512,6 +513,44 @@ def gen_onebank():
     return case
 
 
+def scored_vector(rng, query, score):
+    """A vector whose score is exactly score, against a query of +1 and -1 elements."""
+    parts = [rng.randint(-40, 40) for _ in query]
+    while sum(parts) != score:
+        j = rng.randrange(len(parts))
+        parts[j] = max(-127, min(127, parts[j] + score - sum(parts)))
+    return [q * p for q, p in zip(query, parts)]
+
+
+def score_groups(rng, k, factor):
+    """Runs of equal scores on a slowly rising ladder, each run a multiple of four vectors so that every bank
+    sees it."""
+    groups = []
+    level = 0
+    total = 0
+    while total < 4 * factor * k:
+        count = 4 * rng.choice([size for size in (1, 2, 4, 8, 16, 32, 64, 128, 256) if size <= k])
+        level += rng.choice((0, 1, 1, 2))
+        groups.append((level, count))
+        total += count
+    return groups
+
+
+def tie_scan(case, query, k, base, groups, threshold_level=None):
+    """One scan of 64-dimension vectors, each run of the groups a repeat of one vector with the run's score."""
+    total = 0
+    for level, count in groups:
+        start = case.store(m.vector_beats(scored_vector(case.rng, query, tie_score(level))))
+        case.stream(start, 2, count)
+        total += count
+    threshold = MIN_THRESHOLD if threshold_level is None else tie_score(threshold_level)
+    case.scan(k, 2, base, threshold, total)
+
+
+def tie_score(level):
+    return 37 * level - 700
+
+
 def gen_limits():
     case = Case("limits", 15)
     case.step(OP_WATCHDOG, c=8000)
@@ -600,6 +639,39 @@ def gen_limits():
     case.send()
     case.quiet()
     case.read_all()
+
+    # equal scores deep in the heap, where an eviction must take the highest index of the lowest score
+    query = [rng.choice((-1, 1)) for _ in range(64)]
+    case.load_query(query)
+    tie_scan(case, query, 40, 0x0000_00F0, [(0, 240), (3, 80)])
+    tie_scan(case, query, 40, 0x0000_1234, [(0, 80), (2, 80), (0, 80), (1, 80), (2, 40), (5, 160)])
+    tie_scan(case, query, 17, 0x0000_0008, [(0, 100), (0, 60), (1, 40), (1, 20), (4, 36)], threshold_level=1)
+    case.send()
+    case.quiet()
+    # a generator of their own keeps these ladders fixed when earlier sections change
+    ties = random.Random(44)
+    for k, base, factor in ((40, 0x0000_00F0, 3), (101, 0x7FFF_FF00, 3), (200, 0x0000_1000, 2.5),
+                            (511, 0x1234_5678, 3)):
+        tie_scan(case, query, k, base, score_groups(ties, k, factor))
+        case.send()
+    case.quiet()
+    case.read_counter(m.REG_INSERTS_LO)
+
+    # K rising and falling from scan to scan, banks left empty, descriptors queued back to back
+    query = random_elements(rng, 64)
+    case.load_query(query)
+    pool = [random_elements(rng, 64) for _ in range(523)]
+    beats = [beat for vector in pool for beat in m.vector_beats(vector)]
+    start = case.store(beats)
+    base = 0
+    for k, count in ((511, 2092), (1, 9), (2, 7), (3, 12), (4, 5), (5, 30), (6, 3), (7, 40), (511, 1), (8, 60),
+                     (511, 2), (16, 3), (7, 2092), (511, 523), (3, 523), (300, 1569), (9, 4), (255, 1046)):
+        for offset in range(0, count, 523):
+            case.stream(start, 2 * min(523, count - offset))
+        case.scan(k, 2, base, MIN_THRESHOLD, count)
+        base += count
+        case.send()
+    case.quiet()
     return case
 
 
@@ -693,6 +765,35 @@ def gen_commands():
     case.scan(2, 64, 1, MIN_THRESHOLD, 3)
     case.send()
     case.quiet()
+
+    # drains of full and partly filled heaps, odd and even K, under result stalls of many shapes
+    query = random_elements(rng, 64)
+    case.load_query(query)
+    pool = [random_elements(rng, 64) for _ in range(523)]
+    start = case.store([beat for vector in pool for beat in m.vector_beats(vector)])
+    base = 0x0001_0000
+    drains = (
+        (RES_RANDOM, 90, 511, 2092, 1.0),
+        (RES_PERIODIC, 0x0101, 510, 2092, 1.0),
+        (RES_PERIODIC, 0x0201, 255, 1046, 1.0),
+        (RES_PERIODIC, 0x0102, 100, 523, 1.0),
+        (RES_PERIODIC, 0x0301, 101, 1046, 0.3),
+        (RES_PERIODIC, 0x0103, 64, 523, 0.5),
+        (RES_STALLS, 0, 63, 523, 1.0),
+        (RES_RANDOM, 20, 37, 523, 1.0),
+        (RES_PERIODIC, 0x0140, 40, 160, 1.0),
+        (RES_PERIODIC, 0x4001, 300, 1569, 0.6),
+        (RES_ALWAYS, 0, 511, 300, 1.0),
+    )
+    for mode, param, k, count, fraction in drains:
+        case.res_mode(mode, param)
+        for offset in range(0, count, 523):
+            case.stream(start, 2 * min(523, count - offset))
+        threshold = MIN_THRESHOLD if fraction == 1.0 else quantile_threshold(case, query, fraction)
+        case.scan(k, 2, base, threshold, count)
+        base += count
+        case.send()
+        case.quiet()
     case.res_mode(RES_ALWAYS)
     case.read_all()
     return case
