@@ -70,3 +70,7 @@ hold is at FF. Area is standard-cell area without taps and macros.
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``. The placement
 at 16 lanes before the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
+
+``layout.png`` is the placed design of run r05, drawn by ``flow/picture_source.tcl`` and
+``flow/layout_picture.py`` (query SRAM west with its pins east, the four bank SRAMs upright on the east edge with
+their keep-out strips in front of the pin edges, M9 supply straps in orange).
