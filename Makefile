@@ -5,15 +5,20 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD = build
-WORK = $(BUILD)/flow
+WORK ?= $(BUILD)/flow
 RESULTS = $(WORK)/results/asap7/levanzo_tkf/base
 REPORTS = $(WORK)/reports/asap7/levanzo_tkf/base
 LOGS = $(WORK)/logs/asap7/levanzo_tkf/base
 CONFIG = signoff/levanzo_tkf.toml
-THREADS = 4
+THREADS = 8
 
 # the platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is added on the command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# from the clock tree on, timing repair may use the hold buffers HB1xp67 to HB4xp67, which the platform's *xp*
+# pattern bars with the other weak cells: one gives the delay of several plain buffers for less area
+LATE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+	HAxp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # synthesis maps to LVT and RVT alone, and SLVT is left to timing repair where a path needs it
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
@@ -21,30 +26,72 @@ SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(THREADS)
 ORFS = $(ORFS_MAKE) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_LATE = $(ORFS_MAKE) DONT_USE_CELLS="$(LATE_DONT_USE)"
 
 include scripts/checks.mk
 
-.PHONY: synth floorplan place cts route final signoff ci early check-place check-floorplan check-floorplan-fault \
-	lock-design-bench clean
+.PHONY: synth floorplan place cts grt route final signoff ci early check-place check-floorplan \
+	check-floorplan-fault lock-design-bench clean
 
-# flow stages
-synth:
-	$(ORFS_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+# flow stages. each stage is redone when the content of its inputs changes: the previous stage's database, its
+# scripts, the settings and the cell lists. a digest of those inputs is rewritten only when it differs, so a
+# new date alone (a fresh checkout, a touched file) redoes nothing.
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SETTINGS = flow/config.mk
+FLOW_CONSTRAINTS = constraints/flow.sdc constraints/clocks.tcl constraints/interfaces.tcl
+DIGESTS = $(BUILD)/digests
 
-floorplan: synth
-	$(ORFS) floorplan
+INPUTS_synth = $(RTL) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+CELLS_synth = $(SYNTH_DONT_USE)
+INPUTS_floorplan = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/design_queries.tcl flow/macros.tcl \
+	flow/pdn.tcl
+INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/design_queries.tcl
+INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts.tcl flow/design_queries.tcl flow/clock_report.tcl
+INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/post_grt.tcl flow/clock_report.tcl
+INPUTS_route = $(FLOW_SETTINGS)
+INPUTS_final = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/layer_rc.tcl
+CELLS_floorplan = $(DONT_USE)
+CELLS_place = $(DONT_USE)
+CELLS_cts = $(LATE_DONT_USE)
+CELLS_grt = $(LATE_DONT_USE)
+CELLS_route = $(LATE_DONT_USE)
+CELLS_final = $(LATE_DONT_USE)
 
-place: floorplan
-	$(ORFS) place
+.PHONY: FORCE
+FORCE:
+$(DIGESTS)/%: FORCE
+	@mkdir -p $(DIGESTS)
+	@{ sha256sum $(INPUTS_$*) && echo "$(CELLS_$*) $(THREADS)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* has new inputs"; fi
 
-cts: place
-	$(ORFS) cts
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
-route: cts
-	$(ORFS) route
+$(RESULTS)/1_synth.odb: $(DIGESTS)/synth
+	$(ORFS_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
-final: route
-	$(ORFS) finish
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(DIGESTS)/floorplan
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(DIGESTS)/place
+	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(DIGESTS)/cts
+	$(ORFS_LATE) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(DIGESTS)/grt
+	$(ORFS_LATE) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(DIGESTS)/final
+	$(ORFS_LATE) do-finish do-gds
 
 # checks on the placed design
 MODE_SDCS = constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/flow.sdc
@@ -68,16 +115,28 @@ check-floorplan-fault: place
 	grep -q "^FAIL: chain .* forks or stops" $(LOGS)/check_floorplan_fault.log
 	grep -q "^FLOORPLAN FAIL" $(LOGS)/check_floorplan_fault.log
 
+# timing of every mode on a stage's database, such as make timing-4_cts
+timing-%:
+	for mode in func capture shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_$$mode TIMING_ODB=$*.odb \
+			CHECK_SDC=constraints/$$mode.sdc $$([ $$mode = shift ] && echo CHECK_FREE_PORTS=scan_en) > /dev/null || exit 1; \
+		grep -A4 "^wns" $(LOGS)/timing_$*_$$mode.log | sed "s/^/$$mode /"; \
+	done
+
 early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(CONFIG) -D results=$(RESULTS) --early $(RESULTS)/3_place.odb
 
 lock-design-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: lock-design-bench check-place early check-floorplan check-floorplan-fault
 
+# the whole sign-off and the own checks on the final layout; both run, and either failing fails the target
 signoff: final
-	signoff run $(CONFIG)
+	status=0; \
+	signoff run $(CONFIG) -D results=$(RESULTS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

@@ -9,3 +9,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/interfaces.tcl
+source constraints/async_resets.tcl

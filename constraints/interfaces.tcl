@@ -66,14 +66,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside -max 50 [get_ports rst_ring_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports rst_ring_n]
 
-# rst_n and rst_ring_n are asynchronous to both clocks and land on two-flop reset synchronizers.
-# their paths into registers are bounded by one core period, so that assertion reaches the first stage
-# within a cycle, and have no hold check. paths to the ports, which exist only through the test bypass,
-# keep their port budgets.
-set raw_resets [get_ports {rst_n rst_ring_n}]
-set_max_delay 941 -ignore_clock_latency -from $raw_resets -to [all_registers -data_pins]
-set_false_path -hold -from $raw_resets -to [all_registers -data_pins]
-
 # clock crossings
 # clk and clk_ring are asynchronous. every path between them ends on a synchronizer or carries data that
 # is held across a toggle handshake, so each is bounded by one core period and has no hold check.

@@ -24,7 +24,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
   dict set outline [lindex $line 0] [lrange $line 1 end]
 }
 close $handle
-set start [expr {[dict get $outline synth_area_um2] / ($core_width * $core_height)}]
+set start [expr {[dict get $outline start_area_um2] / ($core_width * $core_height)}]
 if {abs($start - $::env(OUTLINE_UTILIZATION)) > 0.005} {
   fail [format "starting utilization %.3f, target %.3f" $start $::env(OUTLINE_UTILIZATION)]
 }

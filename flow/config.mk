@@ -61,11 +61,22 @@ export PLACE_REPAIR_ITERATIONS = 600
 export TNS_END_PERCENT = 100
 
 # clock tree: ports are timed against the built tree
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -distance_between_buffers 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_STOP_BEFORE_REPAIR ?= 0
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export SRAM_CLOCK_LEAD = 60
+export PORT_CLOCK_TOLERANCE = 20
+# delay of one tree buffer driving another at the slow corner, the step of the delays added to the tree
+export CLOCK_DELAY_STEP = 20
 export SETUP_SLACK_MARGIN = 0
 export FLOW_SDC = constraints/flow.sdc
+
+# global route: repair on the routes' parasitics, then the figures that decide whether to route in detail
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 
 # final report: M8 and M9 carry only power and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

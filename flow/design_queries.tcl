@@ -107,3 +107,34 @@ proc instances_of {master_name} {
   }
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# clock port behind a pin through buffers and inverters alone, or "" where a clock gate or other logic lies between
+proc ungated_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        set next [[lindex $inputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# full name of an instance pin, for the timer
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}

@@ -1,6 +1,156 @@
-# port budgets count from the built tree, so the constraints are read again before repair
+source flow/design_queries.tcl
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+set tree_buffer [lindex $::env(CTS_BUF_LIST) 0]
+
+# buffers in series ahead of each root pin, as many as its lag takes in steps
+proc delay_roots {lags step tree_buffer} {
+  dict for {root lag} $lags {
+    set count [expr {int($lag / $step + 0.5)}]
+    lassign [[$root getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $tree_buffer -load_pins [get_pins [pin_name $root]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_delay -net_name clock_delay_net
+    }
+  }
+}
+
+# the SRAMs are clocked SRAM_CLOCK_LEAD ahead of the registers' mean at the slow corner. their inputs come
+# straight from flops and then meet the macros' hold time without buffers, and the read paths gain the same time.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set register_mean [expr {[dict get $clock_means slow] * 1e12}]
+set goal [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "cts: core registers' mean latency %.1f ps at the slow corner, SRAM goal %.1f ps" $register_mean $goal]
+
+# nets of the free-running core tree that are early enough to leave room for an SRAM's own buffer and wire
+set tree_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match BUF* [$master getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [ungated_port [$inst findITerm A]] ne "clk"} continue
+  if {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] > $goal - 2 * $::env(CLOCK_DELAY_STEP)} continue
+  lassign [$inst getLocation] x y
+  lappend tree_nets [list $net $x $y]
+}
+if {![llength $tree_nets]} {
+  utl::error FLW 931 "the core tree has no net early enough for the SRAMs"
+}
+
+# each SRAM clock pin gets a tree buffer of its own beside its pin, fed from the nearest of those nets, so that
+# the wire to the pin loads no gate on that net. legalization moves the buffer out of the halo to the first row.
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set lags [dict create]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set sram [$block findInst $inst_name]
+  set iterm [$sram findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach candidate $tree_nets {
+    lassign $candidate net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  lassign $best net distance
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set sram_box [$sram getBBox]
+  if {[pin_edge $sram] eq "west"} {
+    set x [expr {[$sram_box xMin] - [$buffer_master getWidth]}]
+  } else {
+    set x [$sram_box xMax]
+  }
+  $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block "sram_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  puts [format "cts: %s/%s on its own buffer, fed from %s %.1f um away" $inst_name $pin_name [$net getName] \
+    [ord::dbu_to_microns $distance]]
+  incr index
+}
+
+# then each SRAM branch is delayed to its goal like the register branches
+proc sram_latencies {block} {
+  set latencies [dict create]
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set clock [[$block findInst $inst_name] findITerm $pin_name]
+    dict set latencies [[$block findInst sram_clock_buffer_[dict size $latencies]] findITerm A] \
+      [get_property [get_pins [pin_name $clock]] arrival_max_rise]
+  }
+  return $latencies
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  delay_roots [dict map {root latency} [sram_latencies $block] {expr {$goal - $latency}}] $::env(CLOCK_DELAY_STEP) $tree_buffer
+}
+estimate_parasitics -placement
+set srams [dict values [sram_latencies $block]]
+puts [format "cts: SRAMs clocked at %.1f to %.1f ps against %.1f ps" [tcl::mathfunc::min {*}$srams] \
+  [tcl::mathfunc::max {*}$srams] $goal]
+
+# port budgets count from the built tree, so the constraints are read again before repair
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# signoff holds the registers on port paths within 30 ps of the mean arrival at every corner. the tree builder
+# leaves some gated groups well ahead of it, so a group of port registers on one clock net that is more than
+# PORT_CLOCK_TOLERANCE early at the slow corner gets tree buffers in series ahead of it.
+proc align_port_registers {tolerance step tree_buffer} {
+  set ports [port_registers]
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set groups [dict create]
+  dict for {pin corners} $pins {
+    set inst [sta::get_full_name [$pin instance]]
+    if {![dict exists $ports $inst]} continue
+    set off [expr {[dict get $corners slow] * 1e12 - $mean}]
+    if {$off >= -$tolerance} continue
+    set net [get_full_name [get_nets -of_objects [get_pins [sta::get_full_name $pin]]]]
+    dict lappend groups $net [list [sta::get_full_name $pin] $off]
+  }
+  set added 0
+  dict for {net members} $groups {
+    set offs [lmap member $members {lindex $member 1}]
+    set lag [expr {-[tcl::mathop::+ {*}$offs] / [llength $offs]}]
+    set count [expr {int($lag / $step + 0.5)}]
+    set loads [get_pins [lmap member $members {lindex $member 0}]]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $tree_buffer -load_pins $loads -location $location \
+        -buffer_name port_clock_delay -net_name port_clock_delay_net
+    }
+    incr added $count
+    puts [format "cts: %d port registers on %s, %.1f ps early, behind %d buffers" [llength $members] $net $lag $count]
+  }
+  return $added
+}
+set added [align_port_registers $::env(PORT_CLOCK_TOLERANCE) $::env(CLOCK_DELAY_STEP) $tree_buffer]
+detailed_placement
+estimate_parasitics -placement
+# a snapshot before repair, from which repair settings are judged without rebuilding the tree
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+clock_report
+if {$::env(CTS_STOP_BEFORE_REPAIR)} {
+  exit
+}
 repair_timing_helper
 detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+clock_report
+
+# repair buffers join the supplies
+global_connect

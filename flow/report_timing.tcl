@@ -1,11 +1,34 @@
-# placed timing of one mode, by kind of path
+# timing of one mode on a stage's database, by kind of path. once the tree is built, clocks are propagated and
+# the port budgets count from it. wires are estimated from placement or global routes, or read from TIMING_SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TIMING_ODB)
+set built [expr {[string index $::env(TIMING_ODB) 0] >= 4}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so shift mode is timed with scan_en free.
+# the enable is held through the whole shift, so its own paths are left out.
+if {[info exists ::env(CHECK_FREE_PORTS)]} {
+  unset_case_analysis [get_ports $::env(CHECK_FREE_PORTS)]
+  set_false_path -from [get_ports $::env(CHECK_FREE_PORTS)]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
+} elseif {[string index $::env(TIMING_ODB) 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  if {$built} {
+    set_wire_rc -clock -layer M5
+  }
+  estimate_parasitics -placement
+}
 
 report_wns
 report_tns

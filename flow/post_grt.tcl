@@ -1,0 +1,8 @@
+# figures for judging the run before detailed routing: slack on the global routes, setup at the slow corner
+# and hold at the fast one
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
