@@ -29,8 +29,9 @@ ORFS = $(ORFS_MAKE) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_LATE = $(ORFS_MAKE) DONT_USE_CELLS="$(LATE_DONT_USE)"
 
 include scripts/checks.mk
+include flow/views.mk
 
-.PHONY: synth floorplan place cts grt route final signoff ci early check-place check-floorplan \
+.PHONY: synth floorplan place cts grt route eco final signoff ci early check-place check-floorplan \
 	check-floorplan-fault lock-design-bench clean
 
 # flow stages. each stage is redone when the content of its inputs changes: the previous stage's database, its
@@ -49,12 +50,14 @@ INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_re
 INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts.tcl flow/design_queries.tcl flow/clock_report.tcl
 INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/post_grt.tcl flow/clock_report.tcl
 INPUTS_route = $(FLOW_SETTINGS)
+INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/hold_fix.tcl flow/clock_report.tcl
 INPUTS_final = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/layer_rc.tcl
 CELLS_floorplan = $(DONT_USE)
 CELLS_place = $(DONT_USE)
 CELLS_cts = $(LATE_DONT_USE)
 CELLS_grt = $(LATE_DONT_USE)
 CELLS_route = $(LATE_DONT_USE)
+CELLS_eco = $(LATE_DONT_USE)
 CELLS_final = $(LATE_DONT_USE)
 
 .PHONY: FORCE
@@ -69,7 +72,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(DIGESTS)/synth
@@ -87,10 +91,16 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(DIGESTS)/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(DIGESTS)/grt
 	$(ORFS_LATE) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(DIGESTS)/final
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# the final stage takes the ECO's database as the routed one
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(DIGESTS)/final
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(ORFS_LATE) do-finish do-gds
 
 # checks on the placed design
