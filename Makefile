@@ -144,7 +144,7 @@ ci: lock-design-bench check-place early check-floorplan check-floorplan-fault
 # the whole sign-off and the own checks on the final layout; both run, and either failing fails the target
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -D results=$(RESULTS) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -D results=$(RESULTS) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
