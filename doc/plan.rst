@@ -638,10 +638,12 @@ clock power of about 1,100 flops. The remaining 600 flops' worth is left for the
 gate cells themselves and the leakage. The ungated flops are counted in the placed database, and the count is
 given under Measured results.
 
-With the datapath gated, power at one beat in four is about the idle floor plus a quarter of the rest,
-0.15 + 0.25 x 0.85 = 0.36 of the full-rate figure, against the limit of 0.40. Both ratios are estimates until the
-three power runs (``test=workload``, ``test=quarter`` and ``test=idle``) have been measured on the final netlist.
-Idle is a scan that is open and waiting for data, with the clock running.
+At 16 lanes the engine takes a beat at most every second cycle, so one beat in four cycles is half of its full
+rate, not a quarter. With the datapath gated, power at one beat in four is then about the idle floor plus half of
+the rest, 0.13 + 0.5 x 0.87 = 0.56 of the full-rate figure, against the limit of 0.40, which assumed one beat in
+every cycle. The limit can be met only at 32 lanes, and the miss is listed as open. The three power runs
+(``test=workload``, ``test=quarter`` and ``test=idle``) measure both ratios on the final netlist. Idle is a scan
+that is open and waiting for data, with the clock running.
 
 Floorplan
 ---------
@@ -674,9 +676,10 @@ plan started.
    * - planned core
      - about 200 x 125 um
 
-Synthesis at 16 lanes gave 13,683 um2 of cells and macros (run r01), and the first placement used a core of
-201.744 x 126.090 um. The outline is being corrected so that the floorplan measures 54% after the scan flops have
-been swapped in and the tap cells inserted.
+Synthesis at 16 lanes gave 13,732 um2 of cells and macros. The scan flops add 559 um2 and the taps 149 um2, and
+the core is sized so that these 14,441 um2 fill 54% of it: 206.928 x 129.330 um, 1.6:1, in a die of
+211.248 x 133.650 um with a margin of 2.16 um (``flow/outline.tcl``, ``outline.txt`` of the floorplan). This
+outline is fixed at RTL freeze.
 
 Placement
 ~~~~~~~~~

@@ -1,6 +1,7 @@
-# timing ECO on the routed database: the flow constraints are read afresh, so that port budgets count from the
-# routed tree's mean arrival, the wires are extracted, and what timing repair and the flow's own hold fix change
-# is placed and routed incrementally. the result is written as 5_4_eco.odb, which the final stage takes.
+# timing ECO on the routed database. the wires are extracted and the flow constraints read afresh, so that port
+# budgets count from the routed tree's mean arrival. long clock leaf wires get a buffer near their far registers,
+# signal slew and setup are repaired, and a hold buffer goes ahead of each endpoint still short of hold. only the
+# changed nets are routed again, and the result is written as 5_4_eco.odb, which the final stage takes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -9,11 +10,29 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/clock_report.tcl
+
+# in the functional mode the resets reach only their synchronizers, so they make no port registers here
+proc data_inputs {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode rst_n rst_ring_n}} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
 source flow/hold_fix.tcl
+source flow/clock_slew.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the extracted wires reach the timer only through a SPEF, read for each corner
+define_process_corner -ext_model_index 0 X
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
 
 proc timing_summary {label} {
@@ -44,10 +63,17 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+# the port nets keep their wires: the router could not rejoin a port net that hold repair had cut
+set_dont_touch [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
+
 global_route -start_incremental
+
+# clock pins over 55 ps at the slow corner, against signoff's 60 ps at the typical one, which the long leaf
+# wires of the heap banks make nearly the same
+fix_clock_slew 55 [lindex $::env(CTS_BUF_LIST) 0]
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
-fix_leftover_hold $::env(HOLD_SLACK_MARGIN) 4 30
+fix_leftover_hold 5 4 30
 
 set held {}
 foreach inst [$block getInsts] {
@@ -87,7 +113,7 @@ foreach net [$block getNets] {
   incr touched $changed
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
