@@ -64,15 +64,23 @@ foreach net [$block getNets] {
 }
 
 # the port nets keep their wires: the router could not rejoin a port net that hold repair had cut
-set_dont_touch [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    lappend port_nets [get_nets [[$bterm getNet] getName]]
+  }
+}
+set_dont_touch $port_nets
 
 global_route -start_incremental
 
 # clock pins over 55 ps at the slow corner, against signoff's 60 ps at the typical one, which the long leaf
 # wires of the heap banks make nearly the same
 fix_clock_slew 55 [lindex $::env(CTS_BUF_LIST) 0]
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+fix_signal_slew BUFx6f_ASAP7_75t_L
+# repair estimates the wires of the nets it changes, and read the worst path 19 ps better than the extracted
+# wires did, so it works to a margin on the worst path alone
+repair_timing -setup -setup_margin 25 -repair_tns 0 -skip_last_gasp
 fix_leftover_hold 5 4 30
 
 set held {}
