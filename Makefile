@@ -50,7 +50,7 @@ INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_re
 INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts.tcl flow/design_queries.tcl flow/clock_report.tcl
 INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/post_grt.tcl flow/clock_report.tcl
 INPUTS_route = $(FLOW_SETTINGS)
-INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/vt_swap.tcl flow/clock_report.tcl
+INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl flow/clock_report.tcl
 INPUTS_final = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/layer_rc.tcl
 CELLS_floorplan = $(DONT_USE)
 CELLS_place = $(DONT_USE)
@@ -96,6 +96,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
 # the final stage takes the ECO's database as the routed one
 $(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(DIGESTS)/final

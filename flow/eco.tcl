@@ -1,6 +1,7 @@
 # timing ECO on the routed database, by threshold-voltage swaps alone, which keep every cell's footprint and pins
 # so that no wire changes. the wires are extracted and the flow constraints read afresh, so that port budgets
-# count from the routed tree's mean arrival. the result is written as 5_4_eco.odb, which the final stage takes.
+# count from the routed tree's mean arrival. extraction drops the router's patches from the database, so this
+# session only writes the swaps, and flow/eco_apply.tcl makes them on the routed database as it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,4 +50,4 @@ swap_setup_paths 20
 
 timing_summary after
 clock_report
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_swaps $::env(RESULTS_DIR)/5_4_eco_swaps.txt

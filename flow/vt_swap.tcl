@@ -22,13 +22,25 @@ proc faster_cell {inst} {
   return [expr {[llength [get_lib_cells -quiet */$faster]] ? $faster : ""}]
 }
 
+set ::vt_swaps [dict create]
 proc swap_faster {inst} {
   set faster [faster_cell $inst]
   if {$faster eq ""} {
     return 0
   }
   replace_cell $inst $faster
+  dict set ::vt_swaps [[sta::sta_to_db_inst $inst] getName] $faster
   return 1
+}
+
+# one line for each swapped instance: its name in the database and its new cell
+proc write_swaps {file} {
+  set handle [open $file w]
+  dict for {name cell} $::vt_swaps {
+    puts $handle [list $name $cell]
+  }
+  close $handle
+  puts "vt swap: [dict size $::vt_swaps] swaps written to $file"
 }
 
 # the driver of every net with a pin over the limit
