@@ -146,7 +146,7 @@ ci: lock-design-bench check-place early check-floorplan check-floorplan-fault
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) -D results=$(RESULTS) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 clean:

@@ -3,7 +3,7 @@ Levanzo-TKF design review
 
 The plan was reviewed before any design work by working concrete cases through it, from the requirements and the
 plan alone. Each finding below was shown with its failing case, and the fix is part of the specification. Findings
-S1 and S2 came from a later reading of the plan, and S3 to S5 from a reading of the design as built at 16 lanes.
+S1 and S2 came from a later reading of the plan, and S3 to S6 from a reading of the design as built at 16 lanes.
 The status column gives the runs that have passed and the checks still pending. The bench runs were made on the
 RTL at 16 lanes.
 
@@ -53,7 +53,8 @@ RTL at 16 lanes.
        and the RTL uses read data only in the cycle after the read.
      - all bench runs, bench run commands (drain stalled by ``res_ready``), gate-level simulation from random
        starts
-     - passed on the RTL (all twelve runs), gate-level runs pending
+     - passed on the RTL (all twelve runs) and on the final netlist (sign-off bench and gate-level simulation,
+       run r08)
    * - R5
      - An asynchronously asserted reset let ``vec_ready`` accept a beat at the edge where the landing flops reset.
        A bank behind a closed clock gate kept the root of an aborted scan, and a gated landing valid flag repeated
@@ -62,7 +63,8 @@ RTL at 16 lanes.
      - Resets are asserted and released synchronously, each ready and valid output is ANDed with the inverted
        synchronized reset, the reset is ORed into each gate enable, and the landing valid flag is ungated.
      - bench runs reset_core, reset_ring, reset_both and quarter (bubbles), four-state reset simulation
-     - passed (reset_core, reset_ring, reset_both, quarter), four-state simulation of the final netlist pending
+     - passed (reset_core, reset_ring, reset_both, quarter), four-state simulation of the RTL, the synthesized
+       and the final netlists passed (run r08)
    * - R6
      - An insert that wrote the new key into the root before the first compare made a same-bank vector decided in
        that window in a cold bank lose against the new key, although empty slots remained.
@@ -93,14 +95,15 @@ RTL at 16 lanes.
      - The products are registered in S2, the tree is split over S3 and S4, and the accumulator is one more
        operand in S4. At 16 lanes S3 has four levels.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty
-     - placed timing at SS met with ideal clocks, routed timing pending
+     - routed timing met at SS in every mode, +6.5 ps after the ECO (run r08)
    * - R10
      - About 2,290 of 4,300 flops ran ungated, which put idle power at about 29% and one beat in four at about
        47% of the full-rate figure, against 15% and 40%.
      - high
      - A gating map covers each register group, and at most about 500 flops run ungated.
      - ungated flop count, power runs workload, quarter and idle on the final netlist
-     - 59 ungated core flops measured, power runs on the final netlist pending
+     - 59 ungated core flops measured; on the final netlist idle is 13.4% and one beat in four 58.1%
+       (run r08), see S6
    * - R11
      - ``clk`` and ``rst_n`` at mid height on the left edge fell inside the M1 to M4 obstruction of ``u_query``,
        which sits at mid height on the same edge.
@@ -114,7 +117,7 @@ RTL at 16 lanes.
      - medium
      - The landing gates are LVT, one for each 32 landing flops, and are placed beside their flops at the pins.
      - gating check at SS on the placed design
-     - placed timing at SS met with ideal clocks, routed timing pending
+     - routed timing met at SS, clock-gate checks included (run r08)
    * - S1
      - With load Q1, scan A, scan B, load Q2, scan C, Q2 could overwrite the query while B was still held, so B
        would have been scored with Q2.
@@ -146,7 +149,7 @@ RTL at 16 lanes.
      - The SDC gives both resets a 50 ps input delay and bounds their paths into registers by one core period,
        and these paths keep the output budgets. The specification and the interface state the exception.
      - timing in ``capture`` and ``shift``
-     - routed timing pending
+     - routed timing met in both modes at SS and FF (run r08)
    * - S5
      - At 16 lanes ``vec_ready`` is low in every second cycle of a stream at full rate, so ``STALLS``, counting
        every streaming cycle with ``vec_ready`` low, counted half of each scan as stalled.
@@ -154,3 +157,12 @@ RTL at 16 lanes.
      - ``STALLS`` leaves out the cycle after each cycle with ``vec_ready`` high.
      - bench runs onebank and ring (``STALLS`` against the bench's own count)
      - passed (onebank, ring)
+   * - S6
+     - At 16 lanes the engine takes a beat at most every second cycle, so the run ``quarter`` (one beat in four
+       cycles) loads it to half of its full rate. Power then scales to about the idle floor plus half of the
+       rest, against a limit of 40% that assumed one beat in every cycle.
+     - medium
+     - None in the design. The limit holds only at 32 lanes, which the cell budget ruled out (run r01). The
+       miss is listed as open.
+     - power runs workload, quarter and idle on the final netlist
+     - 58.1% of the full-rate standard-cell power (run r08), open

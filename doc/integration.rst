@@ -56,6 +56,16 @@ The outside delays of the interface document count from the mean clock arrival a
 edge, which faces the DRAM controller, and the command, ring and result pins on the top long edge. ``clk`` and
 ``rst_n`` are on the left short edge, and the scan ports on both short edges.
 
+The tree of ``clk`` reaches the registers 334 ps after the pin at SS, 246 ps at TT and 198 ps at FF, on average
+(runs r07 and r08), and the chip's tree must deliver ``clk`` to the block's pin that much earlier than to its own
+registers on the same interfaces. The registers on port paths lie within 25 ps of that mean at every corner.
+``clk_ring`` reaches its 107 registers after 71 ps at SS and 41 ps at FF. Port budgets count from a register at
+the mean, so a top that times the block flat sees the same margins as the block's own sign-off.
+
+The Liberty models at SS and FF are written from the routed layout with its extracted wires, one corner a
+session, in the functional mode (``make views``). They hold no OCV derate, so the chip applies its own, and
+their input arcs start from an ideal edge at the pin, so the chip adds its own drivers.
+
 The block's supply pins are on M9. Inside the block M8 and M9 carry only power, and signals use M2 to M7. The
 static drop of 2% on each rail is the block's own share, so the chip grid that feeds the M9 pins adds its drop on
 top of it.

@@ -846,20 +846,29 @@ Measured results
      - pass
      - sign-off mutant check
    * - cells, flops, clock gates
-     - 51,916, 7,230 and 134
-     - synthesis report at 16 lanes
+     - 50,591 synthesized, 7,686 registers, 142 clock gates; 46,903 logic cells placed
+     - run r08
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database
    * - flops in the ring domain
      - 107
      - placed database
-   * - setup at SS with ideal clocks
-     - met, WNS +0.8 ps before the heap bank rework, worst back-end path +28.7 ps after it
-     - placed timing
+   * - setup and hold, routed
+     - +6.5 ps setup at SS, +2.3 ps hold at FF, every mode
+     - sign-off, run r08
+   * - clock tree
+     - 333.7 ps latency at SS, 92.9 ps skew, port registers within 24.4 ps of the mean
+     - sign-off, run r08
+   * - static IR drop
+     - 1.89%, at most 2% allowed
+     - sign-off, run r08
    * - SLVT share
-     - 3.9%, at most 25% allowed
-     - placed database
+     - 0.87%, at most 25% allowed
+     - final database, run r08
+   * - idle and one beat in four
+     - 13.4% and 58.1% of the full-rate standard-cell power
+     - power runs on the final netlist, run r08
 
-The decision latency at 32 lanes (6 cycles) was checked only in a unit testbench. The results of the routed
-design are given in the README.
+The decision latency at 32 lanes (6 cycles) was checked only in a unit testbench. The README lists every target
+against its measured figure and the items still open.

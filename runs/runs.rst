@@ -67,10 +67,43 @@ hold is at FF. Area is standard-cell area without taps and macros.
      -
      - 7,061
      - 49,774 placed, 50,596 synthesized
+   * - r06
+     - bc5611a flow, 14ec9a0 RTL
+     - global route
+     - +5.4 (func SDC)
+     - 0
+     - -9.7 (func SDC)
+     - 0
+     -
+     - not read
+     - 50,591 (synthesis)
+   * - r07
+     - bc5611a, clean checkout
+     - GDS and sign-off
+     - -33.7 (signoff)
+     - -0.03
+     - +2.3 (signoff)
+     - 0
+     - 0
+     - 7,745
+     - 54,975 placed, 46,903 logic
+   * - r08
+     - b789da9, on r07's route
+     - ECO, GDS and sign-off
+     - +6.5 (signoff)
+     - 0
+     - +2.3 (signoff)
+     - 0
+     - 0
+     - 7,745
+     - 54,975 placed, 46,903 logic
 
-Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``. The placement
-at 16 lanes before the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
+Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
+``r06_clock_tree.rst``, ``r07_first_signoff.rst`` and ``r08_eco_signoff.rst``. The placement at 16 lanes before
+the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
-``layout.png`` is the placed design of run r05, drawn by ``flow/picture_source.tcl`` and
-``flow/layout_picture.py`` (query SRAM west with its pins east, the four bank SRAMs upright on the east edge with
-their keep-out strips in front of the pin edges, M9 supply straps in orange).
+``signoff.csv`` holds the figures of run r08, written by ``signoff run --record`` from ``make signoff``.
+
+``layout.png`` is the final GDS of run r08, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+(``make picture``): standard cells in grey-blue, the query SRAM west with its pins east, the four bank SRAMs upright
+under the top edge, and the M9 supply straps in orange.
