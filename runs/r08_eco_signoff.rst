@@ -36,8 +36,14 @@ were, because extraction drops the router's patches and a database written after
      - 
      - 0.87%
 
-Verdict: SIGNOFF FAIL with 25 checks passed and two failed, ``clocks`` and ``electrical``, both on slew. They
-are in ``signoff/pending``.
+Verdict: SIGNOFF FAIL with 25 checks passed and two failed, ``clocks`` and ``electrical``, both on slew. With
+both in ``signoff/pending`` and ``runs/signoff.csv`` committed, the whole run on the same layout at commit
+79b2b67 reads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN levanzo_tkf (not signed off): 26 passed; open: clocks, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
 
 Tried first and dropped: an ECO that buffered the far registers of the slow clock leaf nets and the far loads of
 the slow signal nets, then routed the changed nets incrementally (``global_route -start_incremental``,
@@ -60,6 +66,10 @@ SDC's derate and counts the SRAM clock pins, which lead by design, so its spread
    slow   func     clk_ring     107      75.5      77.5      76.8       2.1
    fast   func     clk         7583     163.3     265.2     212.1     101.9
    fast   func     clk_ring     107      43.2      45.2      44.3       2.0
+
+``make checks-faults`` on the same layout: each of the six checks fails on its bad input (a chain cut in a copy of
+the netlist, a reset never asserted, a target ten points off, every cell swapped to SLVT, limits of a tenth, an
+SDC without the ring clock).
 
 Left unchecked: the drop and power of the SRAMs rest on the kit's typical-only Liberty views and the
 specification's per-macro figures, and DRC ran on 62 of the die's 308 windows, as signoff draws them.

@@ -8,9 +8,10 @@ lanes, about 47,000 logic cells and five SRAM macros.
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
 The block is not signed off. `make signoff` has run from a clean checkout through GDS and the whole sign-off
-(runs r07 and r08). Timing, hold, drop, DRC, LVS, routing, the bench on the final netlist, coverage and mutants
-pass in every mode and corner. Two checks fail and are listed in `signoff/pending`: signal slew on 18 pins at SS
-(5 at TT, 40 at FF) and clock-pin slew on 74 registers at TT, both on long wires near the heap banks. The
+(runs r07 and r08), and the whole sign-off of the final layout reads SIGNOFF OPEN: 26 checks pass, among them
+timing, hold, drop, DRC, LVS, routing, the bench on the final netlist, coverage and mutants, in every mode and
+corner. Two are open and listed in `signoff/pending`: signal slew on 18 pins at SS (5 at TT, 40 at FF) and
+clock-pin slew on 74 registers at TT, both on long wires near the heap banks. The
 specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip in
 `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
 
