@@ -80,6 +80,10 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SRAM_CLOCK_LEAD = 60
 export PORT_CLOCK_TOLERANCE = 20
+# port registers later than this after the tree, on the first global route, lose a delay buffer ahead of them if
+# none behind it comes earlier than PORT_CLOCK_EARLY; sign-off allows 47 ps either way
+export PORT_CLOCK_LATE = 30
+export PORT_CLOCK_EARLY = 30
 # delay of one tree buffer driving another at the slow corner, the step of the delays added to the tree
 export CLOCK_DELAY_STEP = 20
 export SETUP_SLACK_MARGIN = 20

@@ -12,7 +12,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # the reduction tree draws about ten times the mean current density, and each rail reaches M5 through one stack
 # of single cuts, so the M5 straps, where the rails are tapped, are dense. M5 to M7 carried 13%, 18% and 1% of the
 # signal routes at the first 32-lane global route.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
 
