@@ -268,3 +268,8 @@ clock_slew_report
 
 # repair buffers join the supplies
 global_connect
+
+# port registers judged again on global routes, with delay buffers removed ahead of late ones
+if {$::env(PORT_CLOCK_LATE) > 0} {
+  source flow/port_clock.tcl
+}
