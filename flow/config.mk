@@ -79,11 +79,14 @@ export CTS_STOP_BEFORE_REPAIR ?= 0
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SRAM_CLOCK_LEAD = 60
+# port registers on the global routes at the end of the tree stage (flow/port_clock.tcl), where sign-off allows
+# 47.05 ps either way: a group later than PORT_CLOCK_LATE skips a tree buffer if no port register behind the
+# moved pin comes earlier than PORT_CLOCK_EARLY; then a group earlier than PORT_CLOCK_TOLERANCE gets buffers,
+# which brings back the near registers of a gated tree whose far ones were late
 export PORT_CLOCK_TOLERANCE = 20
-# port registers later than this after the tree, on the first global route, lose a delay buffer ahead of them if
-# none behind it comes earlier than PORT_CLOCK_EARLY; sign-off allows 47 ps either way
 export PORT_CLOCK_LATE = 30
-export PORT_CLOCK_EARLY = 30
+export PORT_CLOCK_EARLY = 45
+export CLOCK_ROUTING_LAYERS = M4-M7
 # delay of one tree buffer driving another at the slow corner, the step of the delays added to the tree
 export CLOCK_DELAY_STEP = 20
 export SETUP_SLACK_MARGIN = 20

@@ -1,11 +1,17 @@
-# late port registers, judged on global routes at the end of the clock tree stage.
+# port registers brought to the mean clock arrival, judged on global routes at the end of the clock tree stage.
 #
-# registers on port paths are held within 5% of the period of the mean clock arrival. the estimate after the tree
-# reads long clock nets short: in run r11 the result unit's registers read 0 ps from the mean there, +39 to +73 ps
-# on the global routes and +50 to +76 ps at sign-off. so the tree is routed globally here, and a group of port
-# registers later than PORT_CLOCK_LATE at either corner loses the tree builder's delay buffer (delaybuf_*) nearest
-# to it, where every port register behind that buffer stays within PORT_CLOCK_EARLY of the mean without it. the
-# global route stage then routes and repairs the changed tree in a session of its own.
+# registers on port paths are held within 5% of the period of the mean clock arrival (47.05 ps) at every corner.
+# the estimate after the tree reads long clock nets short: in run r11 the result unit's registers read 0 ps from
+# the mean there, +39 to +73 ps on the global routes and +50 to +76 ps at sign-off, and groups put behind buffers
+# for reading early after the tree can be late on the routes. so the tree is routed globally here, and then
+#  - a group of port registers later than PORT_CLOCK_LATE at either corner skips one tree buffer: the tree
+#    builder's delay buffer (delaybuf_*) nearest to it goes, or else its clock gate moves to the input net of the
+#    tree buffer that drives the gate, where no port register behind the moved pin comes earlier than
+#    PORT_CLOCK_EARLY;
+#  - then the port registers of one clock net that are more than PORT_CLOCK_TOLERANCE early at either corner get
+#    tree buffers in series ahead of them, one for each CLOCK_DELAY_STEP of their mean lag at the slow corner.
+#    this also brings back the near registers of a gated tree that moved for its far ones.
+# the global route stage then routes and repairs the changed tree in a session of its own.
 source flow/clock_report.tcl
 
 # instance names as the timer prints them, without the database's escapes
@@ -32,23 +38,32 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# the tree builder's delay buffers on the clock path of a register, nearest first
-proc delay_buffers {inst} {
-  set found {}
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
+# ways to clock a register earlier, nearest first: a delay buffer of the tree builder (delaybuf_*) on its path
+# is removed, or the clock gate on its path is moved from its net to the input net of the tree buffer that drives
+# it. each is given as the input pin that moves, the buffer that it skips and whether the buffer goes.
+proc advance_moves {inst} {
+  set moves {}
+  set gate_move {}
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
     if {[string match *delaybuf_* [$cell getName]]} {
-      lappend found $cell
+      lappend moves [list $iterm $cell 1]
+    } elseif {[string match BUF* $master] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate_move [list $iterm $cell 0]
     }
-    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$cell findITerm $input]
+    set iterm [$cell findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
     if {$iterm eq "NULL"} break
-    set net [$iterm getNet]
   }
-  return $found
+  if {[llength $gate_move]} {
+    lappend moves $gate_move
+  }
+  return $moves
 }
 
 proc port_offsets {} {
@@ -72,71 +87,167 @@ proc offset_range {offsets} {
   return [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
 
+proc port_offsets_before {} {
+  return $::offsets_before
+}
+
 proc advance_port_registers {late early} {
   set offsets [port_offsets]
+  set ::offsets_before $offsets
   puts "cts: port registers from [offset_range $offsets] of the mean on the first global route"
   set removed {}
   set done [dict create]
+  set ::advanced [dict create]
   dict for {inst corners} $offsets {
     if {[tcl::mathfunc::max {*}[dict values $corners]] <= $late || [dict exists $done $inst]} continue
     set chosen ""
-    foreach buffer [delay_buffers $::register_insts($inst)] {
-      # the buffer's delay with its output wire, at each corner
-      set out [[$buffer findITerm Y] getNet]
-      set load [lindex [lmap iterm [$out getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}] 0]
-      set in_pin [get_pins [$buffer getName]/A]
-      set load_pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-      set behind [lsort -unique [clock_sinks $out]]
-      set fits 1
+    foreach move [advance_moves $::register_insts($inst)] {
+      lassign $move moving buffer goes
+      # the time from the skipped buffer's input to the moving pin, at the slow corner
+      set in_pin [sta::get_port_pin_error pin [$buffer getName]/A]
+      set load_pin [sta::get_port_pin_error pin [[$moving getInst] getName]/[[$moving getMTerm] getName]]
       set step [expr {[get_property $load_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+      set moved_inst [$moving getInst]
+      if {$goes} {
+        set behind [lsort -unique [clock_sinks [[$buffer findITerm Y] getNet]]]
+      } elseif {[string match ICG* [[$moved_inst getMaster] getName]]} {
+        set behind [lsort -unique [clock_sinks [[$moved_inst findITerm GCLK] getNet]]]
+      } else {
+        set behind [lsort -unique [clock_sinks [[$moved_inst findITerm Y] getNet]]]
+      }
+      set fits 1
       foreach sink $behind {
         if {![dict exists $offsets $sink]} continue
+        set prior [expr {[dict exists $::advanced $sink] ? [dict get $::advanced $sink] : 0.0}]
         dict for {corner off} [dict get $offsets $sink] {
-          if {$off - $step < -$early} { set fits 0 }
+          if {$off - $prior - $step < -$early} { set fits 0 }
         }
       }
       if {$fits} {
-        set chosen [list $buffer $step $behind]
+        set chosen [list $moving $buffer $goes $step $behind]
         break
       }
     }
     if {$chosen eq ""} {
-      puts [format "cts: port register %s at %+.1f ps has no delay buffer to remove" $inst \
+      puts [format "cts: port register %s at %+.1f ps has no move that keeps the others in bounds" $inst \
         [tcl::mathfunc::max {*}[dict values $corners]]]
       dict set done $inst 1
       continue
     }
-    lassign $chosen buffer step behind
-    foreach sink $behind { dict set done $sink 1 }
-    set name [$buffer getName]
-    set in_net [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] eq $buffer} continue
-      $iterm disconnect
-      $iterm connect $in_net
+    lassign $chosen moving buffer goes step behind
+    if {[lsearch -exact [lmap m $removed {lindex $m 0}] $moving] >= 0} continue
+    foreach sink $behind {
+      dict set done $sink 1
+      set prior [expr {[dict exists $::advanced $sink] ? [dict get $::advanced $sink] : 0.0}]
+      dict set ::advanced $sink [expr {$prior + $step}]
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-    lappend removed $name
-    puts [format "cts: %s removed, %.1f ps earlier for %d registers, from %s at %+.1f ps" $name $step \
-      [llength $behind] $inst [tcl::mathfunc::max {*}[dict values $corners]]]
+    lappend removed [list $moving $buffer $goes]
+    puts [format "cts: %s moved ahead of %s%s, %.1f ps earlier for %d registers, from %s at %+.1f ps" \
+      [[$moving getInst] getName] [$buffer getName] [expr {$goes ? ", which goes" : ""}] $step [llength $behind] \
+      $inst [tcl::mathfunc::max {*}[dict values $corners]]]
   }
   return $removed
 }
 
-# clock nets route on M4 to M7 as in the global route stage
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+# the chosen pins join the input net of the buffer that they skip, and a delay buffer left without loads goes.
+# buffers are moved, removed and added by direct edits of the database: the resizer's insert_buffer stopped with
+# EST-0104 on this session's parasitics
+proc apply_moves {moves} {
+  foreach move $moves {
+    lassign $move moving buffer goes
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    $moving disconnect
+    $moving connect $in_net
+    if {$goes} {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+    }
+  }
+}
+
+# a tree buffer ahead of the given input pins of one clock net, placed at x y for legalization, by a direct edit
+# of the database as for the removals; returns the buffer's input pin
+proc insert_tree_buffer {loads master_name x y} {
+  set block [ord::get_db_block]
+  set index [incr ::port_clock_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_clock_delay_$index]
+  set net [odb::dbNet_create $block port_clock_delay_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+set ::port_clock_buffers 0
+
+# port registers of one clock net more than the tolerance early at either corner, after the removals above, go
+# behind tree buffers placed at the first of them
+proc delay_early_registers {offsets tolerance step tree_buffer} {
+  set groups [dict create]
+  dict for {inst corners} $offsets {
+    set advance [expr {[dict exists $::advanced $inst] ? [dict get $::advanced $inst] : 0.0}]
+    set early [expr {[tcl::mathfunc::min {*}[dict values $corners]] - $advance}]
+    if {$early >= -$tolerance} continue
+    set db_inst $::register_insts($inst)
+    set net [[[$db_inst findITerm CLK] getNet] getName]
+    dict lappend groups $net [list $db_inst [expr {[dict get $corners slow] - $advance}]]
+  }
+  set added 0
+  dict for {net members} $groups {
+    set offs [lmap member $members {lindex $member 1}]
+    set lag [expr {-[tcl::mathop::+ {*}$offs] / [llength $offs]}]
+    set count [expr {max(1, int($lag / $step + 0.5))}]
+    set loads [lmap member $members {[lindex $member 0] findITerm CLK}]
+    set box [[lindex $members 0 0] getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+      set loads [list [insert_tree_buffer $loads $tree_buffer [$box xMin] [$box yMin]]]
+    }
+    incr added $count
+    puts [format "cts: %d port registers on %s, %.1f ps early at the slow corner, behind %d buffers" \
+      [llength $members] $net $lag $count]
+  }
+  return $added
+}
+
+# clock nets route on M4 to M7 as in the global route stage, where the other layers are those of the floorplan
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_port_clock.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_port_clock.rpt
 estimate_parasitics -global_routing
+# the changes are routed incrementally. a full global route after such changes left parasitics that the next
+# repair refused with EST-0104 (tried on run r11's tree), and this session ends with the changes routed
+global_route -start_incremental
 set removed [advance_port_registers $::env(PORT_CLOCK_LATE) $::env(PORT_CLOCK_EARLY)]
-if {[llength $removed]} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_port_clock_2.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
+set added [delay_early_registers [port_offsets_before] $::env(PORT_CLOCK_TOLERANCE) $::env(CLOCK_DELAY_STEP) \
+  [lindex $::env(CTS_BUF_LIST) 0]]
+apply_moves $removed
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_port_clock_2.rpt
+estimate_parasitics -global_routing
+set offsets [port_offsets]
+puts "cts: [llength $removed] moves ahead of a tree buffer, $added buffers added; port registers from\
+  [offset_range $offsets] of the mean on the global routes"
+set extremes {}
+dict for {inst corners} $offsets {
+  dict for {corner off} $corners { lappend extremes [list $off $corner $inst] }
 }
-puts "cts: [llength $removed] delay buffers removed; port registers from [offset_range [port_offsets]] of the mean"
+set extremes [lsort -real -index 0 $extremes]
+foreach entry [concat [lrange $extremes 0 4] [lrange $extremes end-4 end]] {
+  puts [format "cts: port register %+.1f ps at the %s corner: %s" {*}$entry]
+}
 clock_report
-

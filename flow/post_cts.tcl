@@ -217,40 +217,8 @@ puts [format "cts: SRAMs clocked at %.1f to %.1f ps against %.1f ps" [tcl::mathf
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# signoff holds the registers on port paths within 30 ps of the mean arrival at every corner. the tree builder
-# leaves some gated groups well ahead of it, so a group of port registers on one clock net that is more than
-# PORT_CLOCK_TOLERANCE early at the slow corner gets tree buffers in series ahead of it.
-proc align_port_registers {tolerance step tree_buffer} {
-  set ports [port_registers]
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean [expr {[dict get $means slow] * 1e12}]
-  set groups [dict create]
-  dict for {pin corners} $pins {
-    set inst [sta::get_full_name [$pin instance]]
-    if {![dict exists $ports $inst]} continue
-    set off [expr {[dict get $corners slow] * 1e12 - $mean}]
-    if {$off >= -$tolerance} continue
-    set net [get_full_name [get_nets -of_objects [get_pins [sta::get_full_name $pin]]]]
-    dict lappend groups $net [list [sta::get_full_name $pin] $off]
-  }
-  set added 0
-  dict for {net members} $groups {
-    set offs [lmap member $members {lindex $member 1}]
-    set lag [expr {-[tcl::mathop::+ {*}$offs] / [llength $offs]}]
-    set count [expr {int($lag / $step + 0.5)}]
-    set loads [get_pins [lmap member $members {lindex $member 0}]]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $tree_buffer -load_pins $loads -location $location \
-        -buffer_name port_clock_delay -net_name port_clock_delay_net
-    }
-    incr added $count
-    puts [format "cts: %d port registers on %s, %.1f ps early, behind %d buffers" [llength $members] $net $lag $count]
-  }
-  return $added
-}
-set added [align_port_registers $::env(PORT_CLOCK_TOLERANCE) $::env(CLOCK_DELAY_STEP) $tree_buffer]
+# registers on port paths are brought to the mean arrival at the end of this stage, on global routes
+# (flow/port_clock.tcl), since the estimate here reads long clock nets short
 detailed_placement
 estimate_parasitics -placement
 # a snapshot before repair, from which repair settings are judged without rebuilding the tree
