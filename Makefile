@@ -59,7 +59,7 @@ CELLS_place = $(DONT_USE)
 CELLS_cts = $(LATE_DONT_USE)
 CELLS_grt = $(LATE_DONT_USE)
 CELLS_route = $(LATE_DONT_USE)
-CELLS_eco = $(LATE_DONT_USE)
+CELLS_eco = $(LATE_DONT_USE) $(ECO_PORT)
 CELLS_eco_buffers = $(LATE_DONT_USE) $(ECO_HOLD)
 CELLS_final = $(LATE_DONT_USE)
 
@@ -102,8 +102,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(DIGESTS)/grt
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell
 
+# port registers more than 44 ps from the mean on the extracted wires, where sign-off allows 47.05, get their
+# clock buffers swapped to a slower or faster flavour
+ECO_PORT = ECO_PORT_CLOCK_LIMIT=44
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
-	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_PORT)
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
 # hold buffers where the swaps leave an endpoint under 3 ps in the flow's view, which read about 6 ps below

@@ -44,6 +44,9 @@ proc timing_summary {label} {
 timing_summary before
 clock_report
 
+# clock buffers of port registers outside the bound, before the data swaps, which then see the new clock
+swap_port_clocks $::env(ECO_PORT_CLOCK_LIMIT) 3
+
 # cells of hold paths under the margin move to a slower flavour where their setup slack leaves 40 ps. drivers of
 # nets over the slew limit, then the cells of the worst setup paths, then move to a faster one, so that setup
 # and slew win where the two meet.

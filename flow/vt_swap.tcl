@@ -126,3 +126,73 @@ proc swap_hold_paths {margin room passes} {
   }
   puts "vt swap: $swapped cells on hold paths under $margin ps made slower"
 }
+
+# registers on port paths in every mode: those that an input other than the test controls reaches, the resets
+# among them, or that reach an output
+proc port_clock_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $registers
+}
+
+# port registers whose clock arrives more than the limit from the registers' mean at either corner: the buffer
+# that clocks them moves to a slower flavour where they are early and to a faster one where they are late, and in
+# the next pass the buffer ahead of it, for those still out of bounds. a buffer with early and late port registers
+# behind it is left alone. sign-off allows 47.05 ps.
+proc swap_port_clocks {limit passes} {
+  set ports [port_clock_registers]
+  set swapped 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set buffers [dict create]
+    set out 0
+    dict for {pin corners} $pins {
+      set inst [sta::get_full_name [$pin instance]]
+      if {![dict exists $ports $inst]} continue
+      set offsets [lmap {corner time} $corners {expr {($time - [dict get $means $corner]) * 1e12}}]
+      set side [expr {[tcl::mathfunc::max {*}$offsets] > $limit ? "late" :
+        ([tcl::mathfunc::min {*}$offsets] < -$limit ? "early" : "")}]
+      if {$side eq ""} continue
+      incr out
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      for {set level 1} {$level < $pass && $driver ne ""} {incr level} {
+        set input [get_pins -quiet [get_full_name $driver]/A]
+        if {![llength $input]} {
+          set driver ""
+          break
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      }
+      if {$driver eq "" || ![string match BUF* [get_property $driver ref_name]]} continue
+      dict lappend buffers [get_full_name $driver] $side
+    }
+    puts "vt swap: pass $pass, $out port register clock pins over $limit ps from the mean"
+    set changed 0
+    dict for {name sides} $buffers {
+      set sides [lsort -unique $sides]
+      if {[llength $sides] > 1} continue
+      set inst [get_cells $name]
+      set cell [expr {$sides eq "late" ? [faster_cell $inst] : [slower_cell $inst]}]
+      if {$cell eq ""} continue
+      replace_cell $inst $cell
+      dict set ::vt_swaps [[sta::sta_to_db_inst $inst] getName] $cell
+      puts "vt swap: clock buffer $name to $cell for $sides port registers"
+      incr changed
+    }
+    incr swapped $changed
+    if {!$out} break
+  }
+  puts "vt swap: $swapped clock buffers swapped for port registers"
+}
