@@ -186,7 +186,7 @@ physical figures come from run r11 at 32 lanes unless a row names run r08 at 16 
      - medium
      - The grid is sized for the new current, and the drop is run on the first 32-lane placement, before the
        outline is frozen. M8 and M9 are 2 um wide every 10.8 um, M5 straps every 1.35 um, M6 every 2.7 um and
-       M7 every 5.4 um.
+       M7 every 5.4 um (runs r09 to r11); from run r12, after r11's 0.40%, M5 every 2.7 um.
      - drop estimate on the first 32-lane placement (``make ir-place``), static drop at sign-off on the 32-lane
        layout
      - estimate on the placed design 6.92% with the r08 grid and 2.20% with the chosen grid (run r09), where the

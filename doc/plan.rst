@@ -779,12 +779,18 @@ stay below about 0.36 ohm on each rail, averaged over the current it carries. Th
   which halves the current of each strap and brings this term to about 3 mV.
 - The reduction tree draws about ten times the mean current density at full rate. Each rail reaches M5 through
   one stack of single cuts (about 46 ohm from V2 to V4), so the drop in that region rests on the number of taps.
-  The M5 straps now run every 1.35 um, M6 every 2.7 um and M7 every 5.4 um.
+  M5 and M6 straps run every 2.7 um and M7 every 5.4 um.
 
 Each step was judged on the placed design of the first 32-lane run with ``make ir-place``, which gives every cell
 its vectorless power (activity 0.2 on the inputs) scaled to 19 mW and the macros their figures of the
 specification. On the placed design of run r08 this estimate read 3.63% where sign-off on the routed layout
-read 1.89%, so it overstates the drop by about a factor of two.
+read 1.89%, so it overstates the drop by about a factor of two. On run r11 it read 2.20% where sign-off read
+0.40%, a factor of 5.5.
+
+Run r11 routed the grid with M5 straps every 1.35 um. Its drop was 0.40% on VDD and 0.26% on VSS, and its
+detailed route took 123 minutes against 83 in run r08, most of the early violations being M3 spacing and M2
+end-of-line rules next to the stacked vias from the rails to M5. From run r12 the M5 straps run every 2.7 um,
+whose estimate of 3.69% projects about 0.7% at sign-off by the factor of r11.
 
 .. list-table::
    :header-rows: 1
@@ -802,10 +808,10 @@ read 1.89%, so it overstates the drop by about a factor of two.
    * - and M5 and M6 every 2.7 um
      - 4.04%
      - 3.05%
-   * - and M5 and M6 every 2.7 um, M7 every 5.4 um
+   * - and M5 and M6 every 2.7 um, M7 every 5.4 um (from run r12)
      - 3.69%
      - 2.72%
-   * - and M5 every 1.35 um, M6 every 2.7 um, M7 every 5.4 um (chosen)
+   * - and M5 every 1.35 um, M6 every 2.7 um, M7 every 5.4 um (runs r09 to r11)
      - 2.20%
      - 1.71%
 
@@ -830,7 +836,23 @@ global route. Clock nets route on M4 to M7, whose resistance per micron is about
 
 The SRAM clock pins are taken off the net before the tree is built and are hung on the register tree after it,
 60 ps ahead of the registers' mean arrival at SS, so that their inputs meet the macros' hold time without buffers.
-The registers on port paths are brought within 20 ps of the mean, inside the 30 ps that sign-off allows. The
+Sign-off holds the registers on port paths within 5% of the period of the registers' mean arrival (47.05 ps) at
+every corner. The estimate after the tree reads long clock nets short: in run r11 the result unit's registers
+read 0 ps from the mean after the tree, +39 to +73 ps on the global routes and +50 to +76 ps at sign-off, and
+groups that had been put behind buffers for reading early after the tree were late on the routes. So the port
+registers are judged on a global route at the end of the tree stage (``flow/port_clock.tcl``):
+
+- A group more than 30 ps late at either corner skips one tree buffer. The tree builder's delay buffer nearest
+  to it goes, or else its clock gate moves to the input net of the tree buffer that drives the gate, provided
+  that no port register behind the moved pin then reads more than 45 ps early.
+- Then the port registers of one clock net that read more than 20 ps early get tree buffers in series ahead of
+  them, one for each 20 ps of their mean lag at SS. This also brings back the near registers of a gated tree
+  that moved for its far ones.
+
+The changes are edits of the database, routed incrementally in the same session. The ECO stage, on the
+extracted wires of the routed layout, swaps the clock buffer of a port register that is still more than 44 ps
+from the mean to a slower flavour where it is early and to a faster one where it is late, and then the buffer
+ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). The
 latency is about 375 ps at SS and 220 ps at FF, with the registers within about 80 ps of each other, as built by
 the tree of the first 32-lane run. The slew at every pin of the tree is reported at SS after the tree and after
 global route.

@@ -128,9 +128,20 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 9,225
      - 66,872 placed, 55,483 logic
 
+   * - r12 (32 lanes)
+     - 6b1154d clean checkout to detailed route, then 8d09759 from the ECO stage
+     - hold-buffer ECO (see record)
+     - +8.0 (ECO, extracted)
+     - 0
+     - -9.4 (ECO, extracted, before hold buffers)
+     - 0
+     - 0 router violations
+     -
+     - 59,346 placed before the tree
+
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
-``r10_32_lanes_clean_stopped.rst`` and ``r11_32_lanes_signoff.rst``. The placement at 16 lanes before
+``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst`` and ``r12_port_clock.rst``. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
 ``signoff.csv`` holds the figures of run r11, written by ``signoff run --record`` from ``make signoff``.

@@ -15,6 +15,13 @@ power and the bench on the final netlist, and the own checks meet both power lim
 a port, and the Liberty models' late clock-to-output at the result port. With those rows and the committed views,
 the whole sign-off of the same layout at commit 3f67c83 reads SIGNOFF OPEN: 27 passed, open: mutants, clocks.
 
+Run r12 changes the clock tree's handling of the port registers, which are now judged on global routes at the
+end of the tree stage, adds clock-buffer swaps for them to the ECO stage and lightens the M5 straps to every 2.7 um
+(commits 6b1154d and 8d09759). Its routed layout has no router violation after 111 minutes of detailed routing,
+and on its extracted wires every port register of every mode lies within 44 ps of the mean at SS and FF (func:
+-21.1 to +32.4 ps at SS). Its figures up to the hold-buffer ECO are in `runs/r12_port_clock.rst`; its sign-off is not part
+of this commit, and the figures below and the views in `views/` are still those of run r11.
+
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
 
@@ -66,10 +73,12 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
 
 ## Open items
 
-- Port registers: the result unit's `drain_start` and `state_q` registers are clocked up to 75.8 ps after the
-  mean at SS in capture (50.5 ps in func), against 47.05 ps. Their leaf was split by cloning its buffer onto the
-  parent net of the unit's gate, and the wire to the far clone adds about 50 ps. The next tree must buffer the
-  parent net at the clone.
+- Port registers: in run r11 the result unit's `drain_start` and `state_q` registers were clocked up to 75.8 ps
+  after the mean at SS in capture (50.5 ps in func), against 47.05 ps, because the placement estimate that the
+  tree was aligned on reads long clock nets short. From run r12 they are aligned on global routes at the end of
+  the tree stage (`flow/port_clock.tcl`), and the ECO stage swaps their clock buffers where they are still more
+  than 44 ps out. Run r12's routed wires read -21.1 to +32.4 ps at SS in the flow's view; its sign-off has not
+  been run at this commit.
 - Mutants: 25 of the 30 drawn mutants are caught (83.3%). None of the five survivors can change a port from a
   reachable state (the reasons are in `signoff/pending`), and the check counts them because its equivalence proof
   runs out of time.
@@ -77,9 +86,13 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
   `res_data` is 11.8 ps early at SS, and they carry only the late arc of each output. The top must time the result
   port and every hold path from an output flat (`doc/integration.rst`).
 - The hold margin at FF is 0.7 ps, at the stream inputs.
-- The hold-buffer ECO stage (`flow/eco_buffers.tcl`) was added after run r11 and has not run on a 32-lane layout.
-  On the routed database of run r08 it placed 123 buffers and started routing them, and it was stopped for memory
-  while another route ran, so its routing has not been seen to finish.
+- The hold-buffer ECO stage (`flow/eco_buffers.tcl`) first ran on a 32-lane layout in run r12: after the swaps,
+  hold read -9.4 ps at FF in the flow's view, and the stage placed buffers at the 37 endpoints under 3 ps. Its
+  detailed routing works over the whole layout (18 minutes for the first pass); it has not been seen to finish at
+  this commit.
+- Moving a clock gate up one net (run r12) loads the trunk net: the clock pin of bank 1's `k` gate had 220 ps of
+  slew at SS on the global routes, inside the Liberty limit of 320 ps, and the count gate's enable lost 40 ps of
+  setup, which the ECO's swaps recovered (+8.0 ps worst setup after them).
 - The locked limits do not yet carry the outline as a goal on `die_area_um2` (30,456 um2).
 
 ## Tools
