@@ -82,3 +82,13 @@ ECO on the extracted wires
 
 On the routed wires no port register of any mode was more than 44 ps from the mean, so no clock buffer was
 swapped.
+
+Hold-buffer ECO
+---------------
+
+The hold-buffer stage (``flow/eco_buffers.tcl``) placed buffers at the 37 endpoints under 3 ps and routed them
+incrementally. Detailed routing then worked over the whole layout: 1,320 violations after its first pass
+(18 minutes) and 1,298 at 80% of the second, far more than 37 buffers can cause, so the router was repairing
+more than their nets. It was stopped after 37 minutes, and ``make signoff`` went on with the stage passed through
+(``ECO_HOLD_MARGIN=-1000`` on the command line, so that no endpoint qualifies): the final layout has the swaps
+of the ECO stage and no hold buffer.
