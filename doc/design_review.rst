@@ -191,7 +191,7 @@ physical figures come from run r11 at 32 lanes unless a row names run r08 at 16 
        layout
      - estimate on the placed design 6.92% with the r08 grid and 2.20% with the chosen grid (run r09), where the
        same estimate read 3.63% for the 1.89% that sign-off measured in run r08. Sign-off on the routed
-       32-lane layout: 0.40% on VDD and 0.26% on VSS (run r11)
+       32-lane layout: 0.40% on VDD and 0.26% on VSS (run r11); 0.44% and 0.37% with M5 every 2.7 um (run r12)
    * - C2
      - The supply points of the sign-off configuration were printed once for the floorplan of run r08. A wider
        core gains an M9 strap near the east edge, over the east bank SRAM, that has no supply point, and the drop

@@ -852,9 +852,9 @@ registers are judged on a global route at the end of the tree stage (``flow/port
 The changes are edits of the database, routed incrementally in the same session. The ECO stage, on the
 extracted wires of the routed layout, swaps the clock buffer of a port register that is still more than 44 ps
 from the mean to a slower flavour where it is early and to a faster one where it is late, and then the buffer
-ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). The
-latency is about 375 ps at SS and 220 ps at FF, with the registers within about 80 ps of each other, as built by
-the tree of the first 32-lane run. The slew at every pin of the tree is reported at SS after the tree and after
+ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). In run r12 the routed tree has a latency
+of 356.4 ps at SS and a skew of 133.5 ps, and the port registers lie within 43.0 ps of the mean at every corner
+and mode. The slew at every pin of the tree is reported at SS after the tree and after
 global route.
 
 Budgets

@@ -130,23 +130,23 @@ hold is at FF. Area is standard-cell area without taps and macros.
 
    * - r12 (32 lanes)
      - 6b1154d clean checkout to detailed route, then 8d09759 from the ECO stage
-     - hold-buffer ECO (see record)
-     - +8.0 (ECO, extracted)
+     - GDS and sign-off, hold-buffer stage passed through
+     - +7.8 (signoff)
      - 0
-     - -9.4 (ECO, extracted, before hold buffers)
+     - -7.2 (signoff)
      - 0
-     - 0 router violations
-     -
-     - 59,346 placed before the tree
+     - 0
+     - 9,245
+     - 67,115 placed
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
 ``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst`` and ``r12_port_clock.rst``. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
-``signoff.csv`` holds the figures of run r11, written by ``signoff run --record`` from ``make signoff``.
+``signoff.csv`` holds the figures of run r12, written by ``signoff run --record`` from ``make signoff``.
 
-``layout.png`` is the final GDS of run r11, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r12, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): standard cells in grey-blue, the query SRAM west with its pins east, the four bank SRAMs upright
 under the top edge, and the M9 supply straps in orange.
 
