@@ -108,7 +108,14 @@ The whole sign-off of ``make signoff`` (with ``--record``), on the committed vie
 
 ``clocks`` failed only on its pending row, since every port register passed, and ``rebuilt`` on the Liberty
 views of run r11; the LEF was unchanged. The row is removed, the views of r12 and a pending row for hold are
-committed (0654a03).
+committed (0654a03). The whole sign-off of the same layout at that commit then reads:
+
+.. code-block:: text
+
+   SIGNOFF OPEN levanzo_tkf (not signed off): 27 passed; open: mutants, slack; not applicable: lock, frozen,
+   antenna, levels, faults
+
+``clocks`` passed 24 of 24, ``rebuilt`` all three views and ``record`` the 36 figures of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

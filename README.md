@@ -14,7 +14,8 @@ passes setup in every mode and corner, the port-register bound (43.0 ps worst ag
 clock-pin slew, signal slew and capacitance, drop, DRC, LVS, routing, power, the bench on the final netlist and
 the equivalence, and misses hold at FF by 7.2 ps on 30 stream inputs of one landing group. Three items are open in
 `signoff/pending`: that hold miss, the mutant draw, whose five survivors cannot change a port, and the Liberty
-models' late clock-to-output at the result port.
+models' late clock-to-output at the result port. With those rows and the views of run r12 committed, the whole
+sign-off of the same layout at commit 0654a03 reads SIGNOFF OPEN: 27 passed, open: mutants, slack.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
