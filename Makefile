@@ -46,10 +46,10 @@ INPUTS_synth = $(RTL) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 CELLS_synth = $(SYNTH_DONT_USE)
 INPUTS_floorplan = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/design_queries.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/power_sources.tcl
-INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/design_queries.tcl
+INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/design_queries.tcl
 INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts.tcl flow/design_queries.tcl flow/clock_report.tcl \
 	flow/port_clock.tcl
-INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_grt.tcl flow/post_grt.tcl flow/clock_report.tcl
+INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_grt.tcl flow/post_grt.tcl flow/grt_hold.tcl flow/clock_report.tcl
 INPUTS_route = $(FLOW_SETTINGS)
 INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl flow/clock_report.tcl
 INPUTS_eco_buffers = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco_buffers.tcl

@@ -95,6 +95,9 @@ export FLOW_SDC = constraints/flow.sdc
 # global route: repair on the routes' parasitics, then the figures that decide whether to route in detail
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
+# hold buffers barred from the second hold pass at global route (flow/grt_hold.tcl), which then takes a
+# smaller delay cell for the inputs whose setup room the first pass's HB4xp67 does not fit
+export GRT_HOLD_BARRED = */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 
 # final report: M8 and M9 carry only power and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

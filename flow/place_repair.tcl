@@ -1,4 +1,6 @@
-# setup repair on the placed design, ahead of the clock tree, bounded so that CI stays short
+# output buffers to their pins, then setup repair on the placed design, ahead of the clock tree, bounded so
+# that CI stays short
+source flow/port_buffers.tcl
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -max_iterations $::env(PLACE_REPAIR_ITERATIONS) -verbose
 detailed_placement

@@ -1,3 +1,6 @@
+# a second hold pass with a small delay cell, where setup has no room for the flow's hold buffer
+source flow/grt_hold.tcl
+
 # figures for judging the run before detailed routing: slack on the global routes, setup at the slow corner
 # and hold at the fast one
 report_wns -max
