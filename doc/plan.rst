@@ -857,6 +857,32 @@ of 356.4 ps at SS and a skew of 133.5 ps, and the port registers lie within 43.0
 and mode. The slew at every pin of the tree is reported at SS after the tree and after
 global route.
 
+Timing repair
+-------------
+
+The flow repairs setup to a margin of 20 ps and hold to 15 ps, after the tree and again on the global routes,
+with both corners in one session. Its hold figures on the global routes read about 2 ps below those on the
+extracted wires and about 6 ps below sign-off (run r12: -13.7, -11.7 and -7.2 ps on one path), so 15 ps leaves
+room for that and for the detailed routes. Setup on the global routes reads up to 25 ps below the routed
+figures, and the ECO stage swaps threshold voltages on the extracted wires for the last setup and hold misses.
+
+The resizer uses one hold buffer for the whole design, the buffer with the most delay per area (``HB4xp67``,
+about 43 ps at FF and 108 ps at SS), and inserts it only where the setup slack covers its slow delay plus the
+setup margin. The stream inputs have 301 ps for the port wire, the input buffer and the landing flop, so those of
+a landing group clocked late have about 110 ps of setup and still need 10 to 30 ps of hold at FF. In run r12, 30
+of them kept -13.7 ps on the global routes and missed by 7.2 ps at sign-off. A second hold pass on the global
+routes (``flow/grt_hold.tcl``) therefore bars ``HB2xp67`` to ``HB4xp67``, so that the resizer takes a smaller
+delay cell, and is routed incrementally in the same session.
+
+Output buffers
+~~~~~~~~~~~~~~
+
+The port buffers of the outputs are moved next to their pins before the setup repair at placement, beside the
+macro where a bank SRAM covers the pin. The placer had left them beside the logic, up to 64 um from the pin in
+run r12, and the block's timing model leaves out the resistance of that wire times the load at the pin. The model
+then read 5.2 ps at SS and 5.7 ps at FF beside flat timing at ``res_data``. With the buffer at the pin the long
+wire lies ahead of it and inside the model's arcs.
+
 Budgets
 -------
 

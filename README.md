@@ -99,11 +99,14 @@ macros, connected supplies), `signoff --early` on the placed database and the fl
 
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the hand-off views, runs the whole
 sign-off with `--record`, which writes `runs/signoff.csv`, and then `make checks`. A stage is redone when the
-content of its inputs changes. The tree stage ends with a global route on which the port registers are brought
-to the mean clock arrival (`flow/port_clock.tcl`). After routing, the ECO stage swaps the clock buffers of port
-registers still more than 44 ps out, then threshold voltages for hold, slew and setup, and a second ECO stage adds
-hold buffers where the swaps leave an endpoint under its margin and routes them incrementally (in run r12 that
-route did not converge; see Open items). `make checks` runs the project's own measurements: scan shift through every chain of the final netlist, the
+content of its inputs changes. Placement moves the output buffers next to their pins (`flow/port_buffers.tcl`).
+The tree stage ends with a global route on which the port registers are brought to the mean clock arrival
+(`flow/port_clock.tcl`). The global-route stage repairs hold a second time with the large hold buffers barred
+(`flow/grt_hold.tcl`), for inputs whose setup room the flow's hold buffer does not fit. After routing, the ECO
+stage swaps the clock buffers of port registers still more than 44 ps out, then threshold voltages for hold, slew
+and setup, and a second ECO stage adds hold buffers where the swaps leave an endpoint under its margin and routes
+them incrementally (in run r12 that route did not converge, and the stage is meant to find nothing). `make checks`
+runs the project's own measurements: scan shift through every chain of the final netlist, the
 four-state reset simulation of the RTL, the synthesized and the final netlists, utilization at the start and the
 end, SLVT share, the three power ratios with the power of each unit on the final netlist with its parasitics,
 clock latency and skew at each corner and mode, and the comparison of the Liberty models with flat timing.
