@@ -52,7 +52,7 @@ INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts
 INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_grt.tcl flow/post_grt.tcl flow/grt_hold.tcl flow/clock_report.tcl
 INPUTS_route = $(FLOW_SETTINGS)
 INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl flow/clock_report.tcl
-INPUTS_eco_buffers = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco_buffers.tcl flow/vt_swap.tcl
+INPUTS_eco_buffers = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco_buffers.tcl
 INPUTS_final = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/layer_rc.tcl
 CELLS_floorplan = $(DONT_USE)
 CELLS_place = $(DONT_USE)
@@ -60,7 +60,7 @@ CELLS_cts = $(LATE_DONT_USE)
 CELLS_grt = $(LATE_DONT_USE)
 CELLS_route = $(LATE_DONT_USE)
 CELLS_eco = $(LATE_DONT_USE) $(ECO_PORT)
-CELLS_eco_buffers = $(LATE_DONT_USE) $(ECO_HOLD) $(ECO_PORT)
+CELLS_eco_buffers = $(LATE_DONT_USE) $(ECO_HOLD)
 CELLS_final = $(LATE_DONT_USE)
 
 .PHONY: FORCE
@@ -110,11 +110,10 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
 # hold buffers where the swaps leave an endpoint under 3 ps in the flow's view, which read about 6 ps below
-# signoff's in run r08, and where setup leaves 60 ps. port clock delays go where the swaps left a port register
-# late
+# signoff's in run r08, and where setup leaves 60 ps
 ECO_HOLD = ECO_HOLD_MARGIN=3 ECO_HOLD_ROOM=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(DIGESTS)/eco_buffers
-	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_5_eco_buffers $(ECO_HOLD) $(ECO_PORT)
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_5_eco_buffers $(ECO_HOLD)
 
 # the final stage takes the ECO's database as the routed one
 $(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb $(DIGESTS)/final
