@@ -755,7 +755,7 @@ keep-outs, the pin sides, the macro orientations, the supply points, the scan ch
 The global placer spreads the cells to a target density of 60% against a utilization of 54%, so about a tenth of
 the core stays free, and it stays where the netlist pulls no cell. Above ``u_query`` only the command unit and the
 scan ports sit, and the lower east corner is the far end of both the stream and the banks, so these two regions
-stay mostly empty (``runs/placed.png``, the placed design of run r11). Pulling logic into them would only
+stay mostly empty (``runs/placed.png``, the placed design of run r13). Pulling logic into them would only
 lengthen the stream and bank paths.
 
 Power grid
@@ -852,9 +852,11 @@ registers are judged on a global route at the end of the tree stage (``flow/port
 The changes are edits of the database, routed incrementally in the same session. The ECO stage, on the
 extracted wires of the routed layout, swaps the clock buffer of a port register that is still more than 44 ps
 from the mean to a slower flavour where it is early and to a faster one where it is late, and then the buffer
-ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). In run r12 the routed tree has a latency
-of 356.4 ps at SS and a skew of 133.5 ps, and the port registers lie within 43.0 ps of the mean at every corner
-and mode. The slew at every pin of the tree is reported at SS after the tree and after
+ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). The global routes of the tree stage read the registers' mean latency about 50 ps above the
+routed one (run r13: 406.7 against 356.0 ps at SS), and a group whose path is mostly buffers reads the same on
+both, so a group that those routes read early can be late once routed. In run r13 the routed tree has a latency
+of 355.6 ps at SS and a skew of 103.0 ps, the port registers lie within 33.0 ps of the mean in func, and in
+capture 24 control registers of bank 1 came out 63.0 ps late at FF behind two such delays. The slew at every pin of the tree is reported at SS after the tree and after
 global route.
 
 Timing repair
@@ -994,7 +996,7 @@ Measured results
      - Source
    * - bench runs
      - all twelve pass at 32 lanes, on the RTL and on the final netlist
-     - sign-off bench and gate-level simulation, run r11
+     - sign-off bench and gate-level simulation, run r13
    * - stream efficiency
      - 1.00 (4,800 beats in 4,800 cycles), at least 0.99 required
      - bench run ``workload`` at 32 lanes
@@ -1010,10 +1012,10 @@ Measured results
    * - mutants
      - 26 of 30 caught (86.7%) on the RTL of 56549e0, 25 of 30 (83.3%) on the RTL of 5b365d1, whose gate
        change gives another draw; 17 of 20 in control logic (85%)
-     - sign-off mutant check at 32 lanes, run r11
+     - sign-off mutant check at 32 lanes, runs r11 and r13
    * - cells and registers
-     - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,872 placed
-     - run r11
+     - 59,605 synthesized, 8,197 registers; 55,483 logic cells and 67,433 in the final layout
+     - run r13
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database of run r08 (16 lanes)
@@ -1021,21 +1023,21 @@ Measured results
      - 107
      - placed database
    * - setup and hold, routed
-     - +7.4 ps setup at SS, +0.7 ps hold at FF, every mode
-     - sign-off, run r11
+     - +1.4 ps setup at SS, +11.2 ps hold at FF, every mode
+     - sign-off, run r13
    * - clock tree
-     - 350.1 ps latency at SS, 160.5 ps skew, clock-pin slew 26.5 ps at TT, port registers up to 75.8 ps from
-       the mean against 47.05 ps (open)
-     - sign-off, run r11
+     - 355.6 ps latency at SS, 103.0 ps skew, clock-pin slew 27.7 ps at TT, port registers up to 33.0 ps from
+       the mean in func and 63.0 ps in capture against 47.05 ps (open)
+     - sign-off, run r13
    * - static IR drop
-     - 0.40% on VDD and 0.26% on VSS, at most 2% allowed
-     - sign-off, run r11
+     - 0.44% on VDD and 0.37% on VSS, at most 2% allowed
+     - sign-off, run r13
    * - SLVT share
-     - 1.02%, at most 25% allowed
-     - final database, run r11
+     - 0.98%, at most 25% allowed
+     - final database, run r13
    * - idle and one beat in four
-     - 9.1% and 32.5% of the full-rate standard-cell power (1.69 and 6.01 of 18.50 mW)
-     - power runs on the final netlist, run r11
+     - 9.6% and 32.9% of the full-rate standard-cell power (1.79 and 6.13 of 18.63 mW)
+     - power runs on the final netlist, run r13
 
 Two branches are not reached: the bypass of the reset synchronizers, which only ``test_mode`` selects and the
 scan shift simulation covers, and the cycle in which the command unit would find the result unit busy when a scan

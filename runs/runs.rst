@@ -138,16 +138,27 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 0
      - 9,245
      - 67,115 placed
+   * - r13 (32 lanes)
+     - 6cd33c3 clean checkout, whole ``make signoff``
+     - GDS and sign-off; port registers in capture open
+     - +1.4 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 9,272
+     - 67,433 final
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
-``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst`` and ``r12_port_clock.rst``. The placement at 16 lanes before
+``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst`` and
+``r13_hold_pass.rst``. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
-``signoff.csv`` holds the figures of run r12, written by ``signoff run --record`` from ``make signoff``.
+``signoff.csv`` holds the figures of run r13, written by ``signoff run --record`` from ``make signoff``.
 
-``layout.png`` is the final GDS of run r12, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r13, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): standard cells in grey-blue, the query SRAM west with its pins east, the four bank SRAMs upright
 under the top edge, and the M9 supply straps in orange.
 
-``placed.png`` is the placed design of run r11, drawn the same way from its placed database.
+``placed.png`` is the placed design of run r13, drawn the same way from its placed database.
