@@ -101,8 +101,22 @@ incrementally. The global route passed, but the detailed route worked over the w
 
 Six buffers and their nets cannot cause 1,300 spacing violations in M1 and M2, and the second pass hardly
 reduced them, so the run was stopped after 48 minutes of detailed routing and the change was reverted. The
-layout of 6cd33c3 is the result of this run. The cause of the violations is not found; until it is, fixes that
-change wires belong ahead of routing, here in the tree stage's judgement of the port registers.
+layout of 6cd33c3 is the result of this run.
+
+A probe then ran one detailed-route pass on the unchanged ECO database of 6cd33c3, with no edit at all:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1523.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      667    855      1
+   Total wire length = 527110 um.
+
+The router reports the same kind and number of violations on its own routed layout read back from the database,
+without changing a wire (527,110 um, as sign-off measures), where sign-off's DRC deck and routing check find
+none. The counts of the ECO routes in runs r12 and r13 are these, not their changes. An ECO route on this flow
+therefore cannot be judged by the router's own count, and the next attempt should stop it after a few passes and
+judge the layout by sign-off's DRC and routing checks.
 
 Sign-off figures
 ----------------

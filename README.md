@@ -80,9 +80,11 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
   pins, except where the result pins lie over bank 0's SRAM, so the late clock-to-output at `res_data` is just over
   5 ps early against flat timing at SS and within it at FF. The top must time the result port and every hold path
   from an output flat (`doc/integration.rst`).
-- The incremental detailed route of the ECO stages works over the whole layout and starts from about 1,300
-  violations, mostly M1 and M2 spacing, far more than its few changed nets can cause, and does not bring them
-  down (runs r12 and r13). Until its cause is found, fixes that change wires go into the flow ahead of routing.
+- The incremental detailed route of the ECO stages reports about 1,300 spacing violations in M1 and M2 and does
+  not bring them down (runs r12 and r13). One pass over the unchanged routed database reports 1,523 of the same
+  kind without changing a wire, where sign-off's DRC and routing checks find none, so the router's own count
+  cannot judge an ECO here. Fixes that change wires go into the flow ahead of routing until an ECO route is
+  judged by sign-off's checks instead.
 - The locked limits do not yet carry the outline as a goal on `die_area_um2` (30,456 um2).
 
 ## Tools
