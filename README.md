@@ -15,7 +15,8 @@ in capture mode on 24 control registers of bank 1 (63.0 ps at FF against 47.05).
 `signoff/pending`: that miss, the mutant draw, whose five survivors cannot change a port, and the Liberty
 models' late clock-to-output at the result port. With those rows and the views of run r13 committed (623223d),
 the whole sign-off of the same layout reads SIGNOFF OPEN: 27 passed, open: mutants, clocks. `make checks` passes
-except the views comparison at SS.
+except the views comparison at SS. Later commits change no flow, constraint, RTL or test file against 6cd33c3, so
+`make signoff` at the final commit rebuilds this layout.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
