@@ -1,5 +1,5 @@
 Run r13: second hold pass on the global routes, output buffers at their pins
-===========================================================================
+============================================================================
 
 ``make signoff`` ran from a clean clone of commit 6cd33c3 at 8 threads, uninterrupted, in 182 minutes: synthesis
 to placement 11 minutes, clock tree 9, global route 13, detailed route 103 (about 28 GB at its peak), then the
