@@ -121,8 +121,8 @@ set half_span [ord::microns_to_dbu 75]
 set rules [list \
   {vec_*} bottom [expr {$middle - $half_span}] [expr {$middle + $half_span}] \
   {cmd_*} top [$core xMin] [$query_box xMax] \
-  {ring_* clk_ring rst_ring_n} top [$query_box xMax] $banks_lx \
-  {res_*} top $banks_lx [$core xMax] \
+  {ring_* clk_ring rst_ring_n} top [$query_box xMax] [expr {$banks_lx - [ord::microns_to_dbu 16]}] \
+  {res_*} top [expr {$banks_lx - [ord::microns_to_dbu 16]}] [expr {$banks_lx - [ord::microns_to_dbu 1]}] \
   {clk rst_n} left [$core yMin] [$query_box yMin] \
   {scan_in* scan_en test_mode} left [$query_box yMax] [$core yMax] \
   {scan_out*} right [$core yMin] $banks_ly]

@@ -86,6 +86,11 @@ export SRAM_CLOCK_LEAD = 60
 export PORT_CLOCK_TOLERANCE = 20
 export PORT_CLOCK_LATE = 30
 export PORT_CLOCK_EARLY = 45
+# no delay is added ahead of a port register whose clock path has a load this far (um, Manhattan) from its net's
+# driver: the global routes read such far loads early against extraction (run r13, 211 registers behind a hop of
+# 70 um or more: 33 to 47 ps early on average, up to 70 ps), and bank 1's control registers, judged 39 ps early
+# there and delayed by two buffers, came out 65 ps late
+export PORT_CLOCK_TRUSTED_HOP = 70
 export CLOCK_ROUTING_LAYERS = M4-M7
 # delay of one tree buffer driving another at the slow corner, the step of the delays added to the tree
 export CLOCK_DELAY_STEP = 20

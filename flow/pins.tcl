@@ -44,10 +44,16 @@ proc edge_range {side from to} {
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [ports vec_*] -region [edge_range bottom [expr {$middle - 75}] [expr {$middle + 75}]]
 
-# command port above the query SRAM, ring in the middle, result port above the banks
+# command port above the query SRAM, ring in the middle, result port between the ring and the first bank SRAM.
+# the bank SRAMs reach the top edge, so a result pin above one of them keeps its output buffer beside the macro,
+# and the wire from there to the pin made the Liberty model's clock-to-output differ from flat timing (run r13:
+# pins at x = 84.6 to 91 um over bank 0, views compared 5.0 ps apart at SS). the result pins keep the 15 um of edge
+# west of bank 0 (one um clear of it), and the ring pins the rest of the free edge.
+set res_ux [expr {$banks_lx - 1}]
+set res_lx [expr {$res_ux - 15}]
 set_io_pin_constraint -pin_names [ports cmd_*] -region [edge_range top $core_lx $query_ux]
-set_io_pin_constraint -pin_names [ports ring_* clk_ring rst_ring_n] -region [edge_range top [expr {$query_ux + 5}] [expr {$banks_lx - 5}]]
-set_io_pin_constraint -pin_names [ports res_*] -region [edge_range top $banks_lx $core_ux]
+set_io_pin_constraint -pin_names [ports ring_* clk_ring rst_ring_n] -region [edge_range top [expr {$query_ux + 5}] [expr {$res_lx - 1}]]
+set_io_pin_constraint -pin_names [ports res_*] -region [edge_range top $res_lx $res_ux]
 
 # core clock and reset on the left edge, below the query SRAM and next to the landing band
 set_io_pin_constraint -pin_names [ports clk rst_n] -region [edge_range left $core_ly [expr {min($core_ly + 12, $query_ly - 4)}]]

@@ -10,7 +10,9 @@
 #    PORT_CLOCK_EARLY;
 #  - then the port registers of one clock net that are more than PORT_CLOCK_TOLERANCE early at either corner get
 #    tree buffers in series ahead of them, one for each CLOCK_DELAY_STEP of their mean lag at the slow corner.
-#    this also brings back the near registers of a gated tree that moved for its far ones.
+#    this also brings back the near registers of a gated tree that moved for its far ones. a register whose clock
+#    path has a load PORT_CLOCK_TRUSTED_HOP um or more from its net's driver gets no delay: the global routes read
+#    such far loads 33 to 47 ps early on average against the extracted wires (run r13).
 # the global route stage then routes and repairs the changed tree in a session of its own.
 source flow/clock_report.tcl
 
@@ -191,17 +193,56 @@ proc insert_tree_buffer {loads master_name x y} {
 }
 set ::port_clock_buffers 0
 
+# the longest hop on a register's clock path: the Manhattan distance in um from a clock pin on the path to the
+# driver of its net, with the net that has it
+proc longest_clock_hop {inst} {
+  set longest 0.0
+  set where ""
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$cell getLocation] dx dy
+    set hop [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$hop > $longest} {
+      set longest $hop
+      set where [$net getName]
+    }
+    set master [[$cell getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} break
+    set iterm [$cell findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  }
+  return [list $longest $where]
+}
+
 # port registers of one clock net more than the tolerance early at either corner, after the removals above, go
-# behind tree buffers placed at the first of them
-proc delay_early_registers {offsets tolerance step tree_buffer} {
+# behind tree buffers placed at the first of them. a register with a clock hop of trusted_hop um or more gets
+# none, since the global routes read such far loads early against the extracted wires
+proc delay_early_registers {offsets tolerance step tree_buffer trusted_hop} {
   set groups [dict create]
+  set untrusted [dict create]
   dict for {inst corners} $offsets {
     set advance [expr {[dict exists $::advanced $inst] ? [dict get $::advanced $inst] : 0.0}]
     set early [expr {[tcl::mathfunc::min {*}[dict values $corners]] - $advance}]
     if {$early >= -$tolerance} continue
     set db_inst $::register_insts($inst)
+    lassign [longest_clock_hop $db_inst] hop hop_net
+    if {$hop >= $trusted_hop} {
+      dict lappend untrusted $hop_net [list $inst $early $hop]
+      continue
+    }
     set net [[[$db_inst findITerm CLK] getNet] getName]
     dict lappend groups $net [list $db_inst [expr {[dict get $corners slow] - $advance}]]
+  }
+  dict for {hop_net members} $untrusted {
+    set hops [lmap member $members {lindex $member 2}]
+    set earlies [lmap member $members {lindex $member 1}]
+    puts [format "cts: %d port registers up to %.1f ps early left undelayed: their clock path has a hop of up to %.1f um on %s" \
+      [llength $members] [expr {-[tcl::mathfunc::min {*}$earlies]}] [tcl::mathfunc::max {*}$hops] $hop_net]
   }
   set added 0
   dict for {net members} $groups {
@@ -232,7 +273,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set removed [advance_port_registers $::env(PORT_CLOCK_LATE) $::env(PORT_CLOCK_EARLY)]
 set added [delay_early_registers [port_offsets_before] $::env(PORT_CLOCK_TOLERANCE) $::env(CLOCK_DELAY_STEP) \
-  [lindex $::env(CTS_BUF_LIST) 0]]
+  [lindex $::env(CTS_BUF_LIST) 0] $::env(PORT_CLOCK_TRUSTED_HOP)]
 apply_moves $removed
 global_connect
 detailed_placement
