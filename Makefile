@@ -32,7 +32,7 @@ include scripts/checks.mk
 include flow/views.mk
 
 .PHONY: synth floorplan place cts grt route eco final signoff ci early check-place check-floorplan ir-place \
-	check-floorplan-fault lock-design-bench clean
+	check-floorplan-fault lock-design-bench clock-probe clean
 
 # flow stages. each stage is redone when the content of its inputs changes: the previous stage's database, its
 # scripts, the settings and the cell lists. a digest of those inputs is rewritten only when it differs, so a
@@ -129,6 +129,17 @@ check-place: place
 		$(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) CHECK_SDC=$$sdc \
 			$$([ $$sdc = constraints/shift.sdc ] && echo CHECK_FREE_PORTS=scan_en) || exit 1; \
 	done
+
+# the tree stage's global-route estimate of each register's clock latency against the extracted wires of the routed
+# tree, grouped by the longest hop on the clock path (doc/plan.rst, clock tree). both views are timed in sessions
+# of their own; the ECO stage's extraction is the reference.
+clock-probe: route eco
+	$(ORFS_LATE) run RUN_SCRIPT=flow/clock_probe.tcl RUN_LOG_NAME_STEM=clock_probe_global CLOCK_PROBE_VIEW=global \
+		CLOCK_PROBE_OUT=$(abspath $(REPORTS))/clock_probe_global.txt
+	$(ORFS_LATE) run RUN_SCRIPT=flow/clock_probe.tcl RUN_LOG_NAME_STEM=clock_probe_extracted CLOCK_PROBE_VIEW=extracted \
+		CLOCK_PROBE_OUT=$(abspath $(REPORTS))/clock_probe_extracted.txt
+	python3 scripts/clock_probe.py $(REPORTS)/clock_probe_global.txt $(REPORTS)/clock_probe_extracted.txt \
+		$(REPORTS)/clock_probe.txt
 
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

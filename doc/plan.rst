@@ -738,7 +738,7 @@ Placement
        the channel on its pin side
    * - top edge
      - ``cmd_*`` above ``u_query``, ``ring_*`` with ``clk_ring`` and ``rst_ring_n`` in the middle, ``res_*``
-       above the banks
+       on the 15 um west of the first bank SRAM, clear of it
    * - short edges
      - ``clk`` and ``rst_n`` on the left edge below ``u_query``, next to the landing band, and the scan ports on
        both short edges, clear of the macros
@@ -847,17 +847,49 @@ registers are judged on a global route at the end of the tree stage (``flow/port
   that no port register behind the moved pin then reads more than 45 ps early.
 - Then the port registers of one clock net that read more than 20 ps early get tree buffers in series ahead of
   them, one for each 20 ps of their mean lag at SS. This also brings back the near registers of a gated tree
-  that moved for its far ones.
+  that moved for its far ones. A register whose clock path has a load 70 um or more from its net's driver gets
+  no delay, because the global routes read such far loads early (below).
 
 The changes are edits of the database, routed incrementally in the same session. The ECO stage, on the
 extracted wires of the routed layout, swaps the clock buffer of a port register that is still more than 44 ps
 from the mean to a slower flavour where it is early and to a faster one where it is late, and then the buffer
-ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). The global routes of the tree stage read the registers' mean latency about 50 ps above the
-routed one (run r13: 406.7 against 356.0 ps at SS), and a group whose path is mostly buffers reads the same on
-both, so a group that those routes read early can be late once routed. In run r13 the routed tree has a latency
-of 355.6 ps at SS and a skew of 103.0 ps, the port registers lie within 33.0 ps of the mean in func, and in
-capture 24 control registers of bank 1 came out 63.0 ps late at FF behind two such delays. The slew at every pin of the tree is reported at SS after the tree and after
-global route.
+ahead of it (about 15 ps slower and 8 ps faster at SS for ``BUFx12``). The slew at every pin of the tree is
+reported at SS after the tree and after global route.
+
+In run r13 the routed tree had a latency of 355.6 ps at SS and a skew of 103.0 ps, the port registers lay within
+33.0 ps of the mean in func, and in capture 24 control registers of bank 1 came out 63.0 ps late at FF behind two
+delays that the tree stage had added for reading 39 ps early. A probe (``make clock-probe``, table in ``runs/clock_probe_r13.txt``)
+compared, on r13's routed tree, each register's latency on a fresh global route of the tree stage's kind with
+the latency on the extracted wires of the ECO stage (OpenRCX, whose mean of 356.0 ps at SS equals sign-off's). The global routes read the mean 33 ps high at SS (389.4
+against 356.0 ps), which cancels in the offsets, but they misread single long nets: the level-2 net
+``clknet_2_1__leaf_clk`` reaches a load 97 um from its driver, and its far loads arrive 120 ps after the driver's
+input on the extracted wires (195 ps of slew) against 81 ps on the global routes (112 ps). Grouped by the
+longest hop on the clock path, from a clock pin to the driver of its net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Longest hop
+     - Registers
+     - Global-route offset less the extracted one, SS
+   * - 40 to 60 um
+     - 7,022
+     - -37 to +50 ps, mean +1 ps
+   * - 60 to 70 um
+     - 856
+     - -17 to +30 ps, mean +4 ps
+   * - 70 to 80 um
+     - 94
+     - -57 to +9 ps, mean -33 ps
+   * - 80 um and more
+     - 117
+     - -70 to +14 ps, mean -47 ps
+
+Bank 1's control registers hang behind ``clknet_2_1__leaf_clk`` and were read 69 ps early. A delay added there
+on the global routes' word makes them late, so since commit 884a948 the tree stage adds none behind a hop of
+70 um or more and prints the registers that it leaves undelayed; a late one there is still advanced, which the
+misreading only makes safer. The tree builder's long level-2 nets themselves are not split.
 
 Timing repair
 -------------
@@ -883,7 +915,9 @@ The port buffers of the outputs are moved next to their pins before the setup re
 macro where a bank SRAM covers the pin. The placer had left them beside the logic, up to 64 um from the pin in
 run r12, and the block's timing model leaves out the resistance of that wire times the load at the pin. The model
 then read 5.2 ps at SS and 5.7 ps at FF beside flat timing at ``res_data``. With the buffer at the pin the long
-wire lies ahead of it and inside the model's arcs.
+wire lies ahead of it and inside the model's arcs. In run r13 the result pins still lay over bank 0's SRAM (x =
+84.6 to 91 um), which reaches the top edge, so their buffers stood about 15 um away beside the macro and the
+model read 5.0 ps at SS. Since commit 884a948 the result pins take the 15 um of top edge west of bank 0.
 
 Budgets
 -------
