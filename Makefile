@@ -109,9 +109,12 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_PORT)
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
-# hold buffers where the swaps leave an endpoint under 3 ps in the flow's view, which read about 6 ps below
-# signoff's in run r08, and where setup leaves 60 ps
-ECO_HOLD = ECO_HOLD_MARGIN=3 ECO_HOLD_ROOM=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
+# hold buffers where the swaps leave an endpoint under 0 ps in the flow's view, and where setup leaves 60 ps. the
+# flow's view reads hold below signoff's: about 6 ps in run r08, 9 ps in run r13 (+2.0 against +11.2 at FF). the
+# buffers' incremental detailed route can't be judged by the router's own count on this layout (run r13: 1,523
+# spacing violations reported on the unchanged routed database, none in sign-off's checks), and in run r14 the
+# earlier margin of 3 ps started that route for one endpoint at +1.7 ps, so the stage now acts only on a miss.
+ECO_HOLD = ECO_HOLD_MARGIN=0 ECO_HOLD_ROOM=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(DIGESTS)/eco_buffers
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_5_eco_buffers $(ECO_HOLD)
 
