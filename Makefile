@@ -53,6 +53,7 @@ INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_grt.tcl flow/post_grt
 INPUTS_route = $(FLOW_SETTINGS)
 INPUTS_eco = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco.tcl flow/eco_apply.tcl flow/vt_swap.tcl flow/clock_report.tcl
 INPUTS_eco_buffers = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/eco_buffers.tcl
+INPUTS_eco_gates = $(FLOW_SETTINGS) flow/eco_gate_clocks.tcl
 INPUTS_final = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/layer_rc.tcl
 CELLS_floorplan = $(DONT_USE)
 CELLS_place = $(DONT_USE)
@@ -61,6 +62,7 @@ CELLS_grt = $(LATE_DONT_USE)
 CELLS_route = $(LATE_DONT_USE)
 CELLS_eco = $(LATE_DONT_USE) $(ECO_PORT)
 CELLS_eco_buffers = $(LATE_DONT_USE) $(ECO_HOLD)
+CELLS_eco_gates = $(LATE_DONT_USE)
 CELLS_final = $(LATE_DONT_USE)
 
 .PHONY: FORCE
@@ -76,7 +78,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_3_fillcell.odb
-eco: $(RESULTS)/5_5_eco.odb
+eco: $(RESULTS)/5_6_eco.odb
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(DIGESTS)/synth
@@ -110,17 +112,22 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
 # hold buffers where the swaps leave an endpoint under 0 ps in the flow's view, and where setup leaves 60 ps. the
-# flow's view reads hold below signoff's: about 6 ps in run r08, 9 ps in run r13 (+2.0 against +11.2 at FF). the
-# buffers' incremental detailed route can't be judged by the router's own count on this layout (run r13: 1,523
-# spacing violations reported on the unchanged routed database, none in sign-off's checks), and in run r14 the
-# earlier margin of 3 ps started that route for one endpoint at +1.7 ps, so the stage now acts only on a miss.
+# flow's view of hold read about 6 ps below signoff's in run r08 and 9 ps below in run r13 (+2.0 against +11.2 at
+# FF), and equalled it in run r14 (+1.7 on u_cmd/held_status_q[0]). the buffers' incremental detailed route can't
+# be judged by the router's own count on this layout (run r13: 1,523 spacing violations reported on the unchanged
+# routed database, none in sign-off's checks), and in run r14 the earlier margin of 3 ps started that route for
+# that one endpoint, so the stage now acts only on a miss.
 ECO_HOLD = ECO_HOLD_MARGIN=0 ECO_HOLD_ROOM=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(DIGESTS)/eco_buffers
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_5_eco_buffers $(ECO_HOLD)
 
+# named clock-cell swaps for the last setup miss at a clock gate (flow/eco_gate_clocks.tcl gives the cells and why)
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb $(DIGESTS)/eco_gates
+	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_gate_clocks.tcl RUN_LOG_NAME_STEM=5_6_eco_gate_clocks
+
 # the final stage takes the ECO's database as the routed one
-$(RESULTS)/6_final.gds: $(RESULTS)/5_5_eco.odb $(DIGESTS)/final
-	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_6_eco.odb $(DIGESTS)/final
+	cp $(RESULTS)/5_6_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 	$(ORFS_LATE) do-finish do-gds
 
