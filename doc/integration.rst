@@ -3,8 +3,8 @@ Levanzo-TKF integration notes
 
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
-*Levanzo-TKF specification*. The figures below come from run r11 (commit 5b365d1) unless a line names another
-run.
+*Levanzo-TKF specification*. The figures below come from run r14 (layout of commit 0612281) unless a line names
+another run.
 
 Views
 -----
@@ -35,10 +35,10 @@ sign-off run compares the files just built with them.
 
 The timing models carry one arc for each output edge, the late one, so their early clock-to-output equals the
 late one. Hold at the top on paths from the block's outputs must therefore be timed flat, with the netlist and
-SPEF (``make views-compare`` shows the difference, up to 155 ps at SS). The inputs' setup and hold arcs
-agree with flat timing of the same database to 0.1 ps, and the late clock-to-output within 5 ps except at
-``res_data`` and ``res_last`` (11.8 and 5.1 ps early at SS, 16.4 and 5.7 ps at FF), whose wire to the pin the
-model leaves out.
+SPEF (``make views-compare`` shows the difference, up to 96.8 ps at SS and 55.1 ps at FF). The inputs' setup
+and hold arcs agree with flat timing of the same database to 0.1 ps, and the late clock-to-output within 0.9 ps
+at SS and 0.8 ps at FF. The output buffers stand next to their pins, so the model's arcs hold the wires to the
+pins (in run r11, before they were moved there, ``res_data`` read 11.8 ps early at SS).
 
 Ports and budgets
 -----------------
@@ -112,7 +112,7 @@ Clocks
 
 ``clk`` (0.941 ns) and ``clk_ring`` (5.0 ns) are asynchronous, and both must run while either reset is asserted.
 The chip's tree must deliver ``clk`` to the block's pin earlier than to its own registers on the same interfaces
-by the block's mean insertion delay (sign-off, run r11):
+by the block's mean insertion delay (sign-off, run r14):
 
 .. list-table::
    :header-rows: 1
@@ -123,16 +123,16 @@ by the block's mean insertion delay (sign-off, run r11):
      - TT
      - FF
    * - mean arrival at the registers
-     - 350.1 ps
-     - 258.2 ps
-     - 208.2 ps
+     - 357.4 ps
+     - 266.7 ps
+     - 217.0 ps
 
-The arrivals at the registers spread over 160.5 ps at SS. The SRAM clock pins are clocked 60 ps ahead of the
+The arrivals at the registers spread over 96.6 ps at SS. The SRAM clock pins are clocked 60 ps ahead of the
 registers' mean at SS, so that the inputs of the macros meet their hold time without buffers. The port budgets
 count from a register at the mean, so a top that times the block flat sees the margins of the block's own
-sign-off. The registers on port paths should lie within 47 ps of the mean. In run r11 the result unit's
-``drain_start`` and ``state_q`` registers are up to 75.8 ps late at SS, which is open, so the top must time the
-result port flat. ``clk_ring`` reaches its 107 registers after about 74 ps at SS and 43 ps at FF.
+sign-off. The registers on port paths lie within 47.05 ps of the mean: up to 33.4 ps in the functional mode and
+43.5 ps in capture mode, where the reset bypass makes more registers port registers. ``clk_ring`` reaches its 107
+registers after about 76 ps at SS and 44 ps at FF.
 
 Resets
 ------
@@ -180,8 +180,8 @@ Supplies and drop
 
 The block's supply pins ``VDD`` and ``VSS`` are M9 straps, 2 um wide every 10.8 um. Inside the block M8 and M9
 carry only power, and signals use M2 to M7. Sign-off feeds the grid at one point on each M9 strap per bump row,
-with rows every 50 um, and measured a static drop of 0.40% on VDD (2.8 mV) and 0.26% on VSS at the full-rate
-power of 35.7 mW (run r11). The block is specified to at most 2% of its own. The drops of the levels add, so the
+with rows every 50 um, and measured a static drop of 0.47% on VDD (3.3 mV) and 0.38% on VSS at the full-rate
+power of 35.8 mW (run r14). The block is specified to at most 2% of its own. The drops of the levels add, so the
 chip's grid up to the M9 pins may take only what the chip's budget leaves after the block's 2%, for example 3%
 of a chip budget of 5% on each rail.
 
@@ -189,9 +189,9 @@ Power
 -----
 
 Power at the typical corner, on the final netlist with its parasitics, from the three activity runs of the
-testbench (``make checks``, run r11). ``runs/power_by_unit_*.txt`` give each unit and the share of annotated
+testbench (``make checks``, run r14). ``runs/power_by_unit_*.txt`` give each unit and the share of annotated
 pins (100% in every run). Sign-off's own power run of the whole workload, including its start and drain, reads
-35.7 mW.
+35.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +202,17 @@ pins (100% in every run). Sign-off's own power run of the whole workload, includ
      - SRAMs (estimate)
      - Ratio to full rate
    * - full rate, one beat in every cycle
-     - 18.50 mW
+     - 18.56 mW
      - 14.94 mW
      - 100%
    * - one beat in four cycles
-     - 6.01 mW
+     - 6.11 mW
      - 14.94 mW
-     - 32.5%
+     - 32.9%
    * - idle, clock running
-     - 1.69 mW
+     - 1.80 mW
      - 14.94 mW
-     - 9.1%
+     - 9.7%
 
 Test
 ----
@@ -250,10 +250,7 @@ each chain, which no reset clears. The block's own checks leave it out for that 
 Open items
 ----------
 
-The block is not signed off. These items are open in ``signoff/pending``, with their figures and causes:
-
-- registers on port paths up to 75.8 ps from the mean clock arrival at SS, against 47.05 ps, on the result unit;
-- 83.3% of the drawn mutants caught, against 85%, where none of the five survivors can change a port;
-- the Liberty models' late clock-to-output at ``res_data`` 11.8 ps earlier than flat timing at SS (16.4 ps at FF).
+The block is not signed off. One item is open in ``signoff/pending``, with its figures and causes: 83.3% of the
+drawn mutants caught, against 85%, where none of the five survivors can change a port.
 
 The locked limits do not yet carry the outline as a goal on ``die_area_um2`` (30,456 um2).

@@ -755,7 +755,7 @@ keep-outs, the pin sides, the macro orientations, the supply points, the scan ch
 The global placer spreads the cells to a target density of 60% against a utilization of 54%, so about a tenth of
 the core stays free, and it stays where the netlist pulls no cell. Above ``u_query`` only the command unit and the
 scan ports sit, and the lower east corner is the far end of both the stream and the banks, so these two regions
-stay mostly empty (``runs/placed.png``, the placed design of run r13). Pulling logic into them would only
+stay mostly empty (``runs/placed.png``, the placed design of run r14). Pulling logic into them would only
 lengthen the stream and bank paths.
 
 Power grid
@@ -889,7 +889,17 @@ longest hop on the clock path, from a clock pin to the driver of its net:
 Bank 1's control registers hang behind ``clknet_2_1__leaf_clk`` and were read 69 ps early. A delay added there
 on the global routes' word makes them late, so since commit 884a948 the tree stage adds none behind a hop of
 70 um or more and prints the registers that it leaves undelayed; a late one there is still advanced, which the
-misreading only makes safer. The tree builder's long level-2 nets themselves are not split.
+misreading only makes safer. The tree builder's long level-2 nets themselves are not split. In run r14 the stage
+left 29 port registers undelayed for this reason, and every port register met the bound at sign-off in every mode
+and corner.
+
+A move that advances a tree buffer also advances any clock gate behind it, and a gate's enable then has that much
+less setup. In run r14 the stage moved ``clkbuf_leaf_6_clk`` 54.3 ps earlier for u_cmd's late port registers, and
+the stream's count gate behind it missed setup from ``vec_valid`` by 1.5 ps at SS, on a path whose cells are all
+SLVT. The clock-gate ECO stage (``flow/eco_gate_clocks.tcl``, after the hold-buffer stage) takes that buffer to RVT
+and u_cmd's scan clock gate and its first tree buffer to SLVT, which keeps u_cmd's registers about where they were; no
+wire changes. The stage names its cells and fails when the layout does not match them. The tree stage does not
+yet check the setup of the enables behind a move, which is where the next change belongs.
 
 Timing repair
 -------------
@@ -1030,7 +1040,7 @@ Measured results
      - Source
    * - bench runs
      - all twelve pass at 32 lanes, on the RTL and on the final netlist
-     - sign-off bench and gate-level simulation, run r13
+     - sign-off bench and gate-level simulation, run r14
    * - stream efficiency
      - 1.00 (4,800 beats in 4,800 cycles), at least 0.99 required
      - bench run ``workload`` at 32 lanes
@@ -1046,10 +1056,10 @@ Measured results
    * - mutants
      - 26 of 30 caught (86.7%) on the RTL of 56549e0, 25 of 30 (83.3%) on the RTL of 5b365d1, whose gate
        change gives another draw; 17 of 20 in control logic (85%)
-     - sign-off mutant check at 32 lanes, runs r11 and r13
+     - sign-off mutant check at 32 lanes, runs r11, r13 and r14
    * - cells and registers
-     - 59,605 synthesized, 8,197 registers; 55,483 logic cells and 67,433 in the final layout
-     - run r13
+     - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,738 in the final layout
+     - run r14
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database of run r08 (16 lanes)
@@ -1057,21 +1067,21 @@ Measured results
      - 107
      - placed database
    * - setup and hold, routed
-     - +1.4 ps setup at SS, +11.2 ps hold at FF, every mode
-     - sign-off, run r13
+     - +7.3 ps setup at SS, +5.8 ps hold at FF, every mode
+     - sign-off, run r14
    * - clock tree
-     - 355.6 ps latency at SS, 103.0 ps skew, clock-pin slew 27.7 ps at TT, port registers up to 33.0 ps from
-       the mean in func and 63.0 ps in capture against 47.05 ps (open)
-     - sign-off, run r13
+     - 357.4 ps latency at SS, 96.6 ps skew, clock-pin slew 24.4 ps at TT, port registers up to 33.4 ps from
+       the mean in func and 43.5 ps in capture against 47.05 ps
+     - sign-off, run r14
    * - static IR drop
-     - 0.44% on VDD and 0.37% on VSS, at most 2% allowed
-     - sign-off, run r13
+     - 0.47% on VDD and 0.38% on VSS, at most 2% allowed
+     - sign-off, run r14
    * - SLVT share
-     - 0.98%, at most 25% allowed
-     - final database, run r13
+     - 0.86%, at most 25% allowed
+     - final database, run r14
    * - idle and one beat in four
-     - 9.6% and 32.9% of the full-rate standard-cell power (1.79 and 6.13 of 18.63 mW)
-     - power runs on the final netlist, run r13
+     - 9.7% and 32.9% of the full-rate standard-cell power (1.80 and 6.11 of 18.56 mW)
+     - power runs on the final netlist, run r14
 
 Two branches are not reached: the bypass of the reset synchronizers, which only ``test_mode`` selects and the
 scan shift simulation covers, and the cycle in which the command unit would find the result unit busy when a scan

@@ -148,17 +148,28 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 0
      - 9,272
      - 67,433 final
+   * - r14 (32 lanes)
+     - 884a948 clean checkout, ``make signoff`` continued at a40870d and 0612281
+     - GDS and sign-off; met but for the mutant draw
+     - +7.3 (signoff)
+     - 0
+     - +5.8 (signoff)
+     - 0
+     - 0
+     - 9,205
+     - 66,738 final
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
-``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst`` and
-``r13_hold_pass.rst``. The placement at 16 lanes before
+``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst``,
+``r13_hold_pass.rst`` and ``r14_port_clock_hops.rst``. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
-``signoff.csv`` holds the figures of run r13, written by ``signoff run --record`` from ``make signoff``.
+``signoff.csv`` holds the figures of run r14 at 0612281, written by ``signoff run --record`` from ``make signoff``.
+``clock_probe_r13.txt`` is the table of ``make clock-probe`` on the databases of run r13.
 
-``layout.png`` is the final GDS of run r13, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r14, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): standard cells in grey-blue, the query SRAM west with its pins east, the four bank SRAMs upright
 under the top edge, and the M9 supply straps in orange.
 
-``placed.png`` is the placed design of run r13, drawn the same way from its placed database.
+``placed.png`` is the placed design of run r14, drawn the same way from its placed database.

@@ -7,16 +7,19 @@ lanes, about 60,000 cells and five SRAM macros.
 
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
-The block is not signed off. Run r13 is the latest: `make signoff` from a clean checkout of commit 6cd33c3 at 8
-threads, uninterrupted, in 182 minutes (`runs/r13_hold_pass.rst`). Its sign-off passes setup and hold in every
-mode and corner (+1.4 ps setup at SS, +11.2 ps hold at FF), clock-pin slew, signal slew and capacitance, drop,
-DRC, LVS, routing, power, the bench on the final netlist and the equivalence, and misses the port-register bound
-in capture mode on 24 control registers of bank 1 (63.0 ps at FF against 47.05). Three items are open in
-`signoff/pending`: that miss, the mutant draw, whose five survivors cannot change a port, and the Liberty
-models' late clock-to-output at the result port. With those rows and the views of run r13 committed (623223d),
-the whole sign-off of the same layout reads SIGNOFF OPEN: 27 passed, open: mutants, clocks. `make checks` passes
-except the views comparison at SS. Later commits change no flow, constraint, RTL or test file against 6cd33c3, so
-`make signoff` at the final commit rebuilds this layout.
+The block is not signed off: its one open item is the mutant draw, which `signoff/pending` lists with the
+reasons why none of the five survivors can change a port. Run r14 is the latest (`runs/r14_port_clock_hops.rst`):
+`make signoff` from a clean checkout of commit 884a948 at 8 threads, stopped in the hold-buffer ECO stage and
+continued in the same clone at commits a40870d and 0612281, each continuation redoing only the stages whose inputs
+had changed. Its sign-off at 0612281 passes setup and hold in every mode and corner (+7.3 ps setup at SS, +5.8 ps
+hold at FF), the port-register bound (43.5 ps against 47.05), clock-pin slew, signal slew and capacitance, drop,
+DRC, LVS, routing, power, the bench on the final netlist and the equivalence, and failed only `rebuilt` on the
+views of run r13. With r14's views committed (976d740), the whole sign-off of the same layout reads SIGNOFF
+OPEN: 28 passed, open: mutants. `make checks` passes, the views comparison at SS and FF included. A clean
+`make signoff` of the final commit from an empty build was not run: a second clean clone, started at a40870d,
+gave byte-identical databases through the clock tree, the same global-route figures, instances, placement and
+route guides as r14, and the same detailed-route violation counts as far as it ran. Later commits change no
+flow, constraint, RTL or test file against 0612281.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
@@ -26,66 +29,62 @@ in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Ru
 The RTL is frozen at commit 5b365d1 (files under `rtl/`), which holds the 32 lanes of commit 56549e0 and the LVT
 clock gates that run r10 called for. From here an RTL change needs a reason from a report, a review or a failing test.
 The outline follows from the specification's 54% starting utilization and 1.6:1 ratio (`flow/outline.tcl`,
-runs r09 to r13):
+runs r09 to r14):
 
 | Item | Value |
 |---|---|
 | core | 215.136 x 134.460 um, 28,927 um2 |
 | die | 219.456 x 138.780 um, die_area_um2 = 30,456 |
 | starting utilization | 54.03% by the outline, 53.89% measured on the floorplan after the scan swap and the taps |
-| final utilization | 57.25% (cells, taps and macros over the core, run r13) |
+| final utilization | 57.02% (cells, taps and macros over the core, run r14) |
 
 The locked limits do not yet carry this outline as a goal on `die_area_um2`.
 
 ## Targets
 
-Figures come from run r13 unless the run column says otherwise. Timing is signoff's, on extracted wires. The
-SRAM views are typical only, so paths and power that touch the macros are estimates.
+Figures come from run r14 at commit 0612281 unless the run column says otherwise. Timing is signoff's, on
+extracted wires. The SRAM views are typical only, so paths and power that touch the macros are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +1.4 ps (func and capture, bank 1's SRAM read to its address), +139.6 ps (shift) | r13 |
-| core clock, hold | met at FF, 8 ps uncertainty | +11.2 ps at FF, +16.7 ps at TT, every mode | r13 |
-| ring clock | 5.0 ns, asynchronous to the core clock | met | r13 |
-| clock-pin slew | at most 60 ps at TT | 27.7 ps | r13 |
-| port registers | within 5% of the period (47.05 ps) of the mean | 63.0 ps in capture at FF (open), 33.0 ps in func | r13 |
-| clock tree | | latency 355.6 ps at SS, skew 103.0 ps | r13 |
-| signal slew, capacitance | Liberty's limits | no pin over | r13 |
-| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) | r13 bench |
+| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +7.3 ps (func and capture, bank 1's heap root to the filter's push), +133.3 ps (shift) | r14 |
+| core clock, hold | met at FF, 8 ps uncertainty | +5.8 ps at FF, +14.3 ps at TT, +18.9 ps at SS, every mode | r14 |
+| ring clock | 5.0 ns, asynchronous to the core clock | met | r14 |
+| clock-pin slew | at most 60 ps at TT | 24.4 ps | r14 |
+| port registers | within 5% of the period (47.05 ps) of the mean | 43.5 ps in capture at SS, 33.4 ps in func | r14 |
+| clock tree | | latency 357.4 ps at SS, skew 96.6 ps | r14 |
+| signal slew, capacitance | Liberty's limits | no pin over | r14 |
+| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) | r14 bench |
 | last beat to filter decision | at most 8 cycles | 6 cycles, RTL assertion held | every bench run |
-| cells | at most 96,000 (48,000 planned) | 59,605 synthesized, 55,483 logic cells, 67,433 in the final layout | r13 |
-| SLVT share | at most 25% of cells | 0.98% | r13 |
-| static IR drop | at most 2% per rail | 0.44% (3.06 mV) on VDD, 0.37% on VSS | r13 |
-| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed | r13 |
-| power at full rate | | 35.9 mW, of which 23.2 mW SRAM estimate | r13 |
-| idle power | at most 15% of full-rate standard-cell power | 9.6% (1.79 of 18.63 mW, typical corner) | r13 |
-| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.13 of 18.63 mW) | r13 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | r13 |
-| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% | r13 |
+| cells | at most 96,000 (48,000 planned) | 59,600 synthesized, 55,483 logic cells, 66,738 in the final layout | r14 |
+| SLVT share | at most 25% of cells | 0.86% | r14 |
+| static IR drop | at most 2% per rail | 0.47% (3.30 mV) on VDD, 0.38% on VSS | r14 |
+| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed | r14 |
+| power at full rate | | 35.8 mW, of which 23.2 mW SRAM estimate | r14 |
+| idle power | at most 15% of full-rate standard-cell power | 9.7% (1.80 of 18.56 mW, typical corner) | r14 |
+| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.11 of 18.56 mW) | r14 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | r14 |
+| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% | r14 |
 
 Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/power_by_unit_quarter.txt` and
 `runs/power_by_unit_idle.txt`.
 
 ## Open items
 
-- Port registers in capture mode: 24 control registers of bank 1 (`move_1_q`, `live_q`, `emit_q`, `node_clear_q`,
-  `flops_done_q`), which the reset bypass makes port registers in that mode, are clocked up to 63.0 ps after the
-  mean at FF (run r13). The tree stage read them 31 to 39 ps early on its global route and put two delay buffers
-  ahead of them, but that route read the mean latency 51 ps above the routed one. Removing those delays on the
-  routed database was tried in the hold-buffer ECO stage (commit d50dc41, reverted), and its incremental detailed
-  route did not converge (below).
-- Mutants: 25 of the 30 drawn mutants are caught (83.3%), again with signoff 1.6d. None of the five survivors can
-  change a port from a reachable state (the reasons are in `signoff/pending`), and the check counts them because
-  its equivalence proof runs out of time.
-- The Liberty models leave out the wire from the output buffers to the pins. The buffers now stand next to their
-  pins, except where the result pins lie over bank 0's SRAM, so the late clock-to-output at `res_data` is just over
-  5 ps early against flat timing at SS and within it at FF. The top must time the result port and every hold path
-  from an output flat (`doc/integration.rst`).
-- The incremental detailed route of the ECO stages reports about 1,300 spacing violations in M1 and M2 and does
-  not bring them down (runs r12 and r13). One pass over the unchanged routed database reports 1,523 of the same
-  kind without changing a wire, where sign-off's DRC and routing checks find none, so the router's own count
-  cannot judge an ECO here. Fixes that change wires go into the flow ahead of routing until an ECO route is
-  judged by sign-off's checks instead.
+- Mutants: 25 of the 30 drawn mutants are caught (83.3%), the same draw and survivors in three runs with signoff
+  1.6d. None of the five survivors can change a port from a reachable state (the reasons are in
+  `signoff/pending`), and the check counts them because its equivalence proof runs out of time.
+- The last setup miss of run r14 (-1.5 ps at SS, `vec_valid` to the stream's count gate) is closed by a stage of
+  three named clock-cell swaps (`flow/eco_gate_clocks.tcl`), which fails if the layout that the flow builds does
+  not hold those cells. The cause is in the tree stage: a move that advances a tree buffer for late port
+  registers also advances the clock gates behind it, and the stage does not yet check their enables' setup.
+- The incremental detailed route of the ECO stages cannot be judged by the router's own count on this layout:
+  one pass over an unchanged routed database reports 1,523 M1 and M2 spacing violations that sign-off's DRC and
+  routing checks do not find (run r13). The hold-buffer stage now acts only on a miss in the flow's view, and
+  fixes that change wires go into the flow ahead of routing.
+- The port-register bound is met with 3.5 ps to spare in capture mode at SS; the tree stage's global routes read
+  far loads of long clock nets early (`make clock-probe`, `runs/clock_probe_r13.txt`), and the long level-2 nets
+  themselves are not split.
 - The locked limits do not yet carry the outline as a goal on `die_area_um2` (30,456 um2).
 
 ## Tools
@@ -106,8 +105,10 @@ The tree stage ends with a global route on which the port registers are brought 
 (`flow/port_clock.tcl`). The global-route stage repairs hold a second time with the large hold buffers barred
 (`flow/grt_hold.tcl`), for inputs whose setup room the flow's hold buffer does not fit. After routing, the ECO
 stage swaps the clock buffers of port registers still more than 44 ps out, then threshold voltages for hold, slew
-and setup, and a second ECO stage adds hold buffers where the swaps leave an endpoint under its margin and routes
-them incrementally (in run r12 that route did not converge, and the stage is meant to find nothing). `make checks`
+and setup; a second ECO stage adds hold buffers where the swaps leave an endpoint missing in the flow's view and
+routes them incrementally (in run r12 that route did not converge and in run r14 it was stopped, and the stage
+is meant to find nothing); a third swaps the named clock cells of `flow/eco_gate_clocks.tcl`. `make clock-probe` compares the tree
+stage's global-route clock latencies with the extracted ones. `make checks`
 runs the project's own measurements: scan shift through every chain of the final netlist, the
 four-state reset simulation of the RTL, the synthesized and the final netlists, utilization at the start and the
 end, SLVT share, the three power ratios with the power of each unit on the final netlist with its parasitics,
