@@ -225,4 +225,7 @@ physical figures come from run r11 at 32 lanes unless a row names run r08 at 16 
      - at placement, before the tree, +82.5 ps on the landing gates and +110.9 ps on the count gate at SS (run
        r11). After routing, sign-off timing met with every clock-gate check (run r11). The flow's own report of
        the final database, with both corners in one session, reads -4.3 ps on four landing gates that the ECO made
-       SLVT and +6.1 ps on the count gate
+       SLVT and +6.1 ps on the count gate. In run r14 the count gate missed by 1.5 ps at SS at sign-off, its data path
+       all SLVT, after the tree stage had moved its clock buffer 54.3 ps earlier for u_cmd's port registers; the
+       clock-gate ECO stage (``flow/eco_gate_clocks.tcl``) clocks it later and sign-off then reads +9.5 ps on it
+       (run r14, layout of 0612281)
