@@ -9,7 +9,8 @@ then ``stage eco_gates has new inputs``); synthesis to the first ECO stage are t
 run of 0612281 from an empty build was not made in this session: a second clone started at a40870d as a
 reproducibility check gave byte-identical databases through the clock tree and, at global route, the same
 figures, instances, placement and route guides (its database differs from r14's in 40 bytes that were not
-traced).
+traced), and its detailed route reported the same violation counts after each of its first three passes
+(25,704, 4,383 and 3,574); it was stopped there at the end of the session.
 
 What changed against run r13
 ----------------------------
