@@ -71,9 +71,11 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
 
 ## Open items
 
-- Mutants: 25 of the 30 drawn mutants are caught (83.3%), the same draw and survivors in three runs with signoff
+- Mutants: 25 of the 30 drawn mutants are caught (83.3%), the same draw and survivors in four runs with signoff
   1.6d. None of the five survivors can change a port from a reachable state (the reasons are in
-  `signoff/pending`), and the check counts them because its equivalence proof runs out of time.
+  `signoff/pending`), and the check counts them because its equivalence proof cannot decide them on the whole
+  design: it stops at its bound of 8 time frames for three of them, and for the other two it starts from zeros
+  with every input, the reset included, left free and the instances cut out.
 - The last setup miss of run r14 (-1.5 ps at SS, `vec_valid` to the stream's count gate) is closed by a stage of
   three named clock-cell swaps (`flow/eco_gate_clocks.tcl`), which fails if the layout that the flow builds does
   not hold those cells. The cause is in the tree stage: a move that advances a tree buffer for late port
