@@ -4,7 +4,7 @@ Levanzo-TKF integration notes
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
 *Levanzo-TKF specification*. The figures below come from run r14 (layout of commit 0612281) unless a line names
-another run.
+another run; run r16, one clean ``make signoff`` of commit 378c411, rebuilt the same layout with the same figures.
 
 Views
 -----

@@ -158,17 +158,30 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 0
      - 9,205
      - 66,738 final
+   * - r16 (32 lanes)
+     - 378c411 clean checkout, one ``make signoff``
+     - GDS and sign-off; the layout of r14 again, met but for the mutant draw
+     - +7.3 (signoff)
+     - 0
+     - +5.8 (signoff)
+     - 0
+     - 0
+     - 9,205
+     - 66,738 final
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
 ``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst``,
-``r13_hold_pass.rst`` and ``r14_port_clock_hops.rst``. The placement at 16 lanes before
+``r13_hold_pass.rst``, ``r14_port_clock_hops.rst`` and ``r16_clean_signoff.rst``. Run r15, a second
+clean clone of a40870d started as a reproducibility check and stopped in its detailed route, is described in the
+record of run r14. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
-``signoff.csv`` holds the figures of run r14 at 0612281, written by ``signoff run --record`` from ``make signoff``.
+``signoff.csv`` holds the figures written by ``signoff run --record`` from ``make signoff``: first by run r14 at
+0612281, then identically by run r16 at 378c411.
 ``clock_probe_r13.txt`` is the table of ``make clock-probe`` on the databases of run r13.
 
-``layout.png`` is the final GDS of run r14, drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r14 (run r16 wrote the same shapes), drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): standard cells in grey-blue, the query SRAM west with its pins east, the four bank SRAMs upright
 under the top edge, and the M9 supply straps in orange.
 

@@ -8,18 +8,16 @@ lanes, about 60,000 cells and five SRAM macros.
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
 The block is not signed off: its one open item is the mutant draw, which `signoff/pending` lists with the
-reasons why none of the five survivors can change a port. Run r14 is the latest (`runs/r14_port_clock_hops.rst`):
-`make signoff` from a clean checkout of commit 884a948 at 8 threads, stopped in the hold-buffer ECO stage and
-continued in the same clone at commits a40870d and 0612281, each continuation redoing only the stages whose inputs
-had changed. Its sign-off at 0612281 passes setup and hold in every mode and corner (+7.3 ps setup at SS, +5.8 ps
-hold at FF), the port-register bound (43.5 ps against 47.05), clock-pin slew, signal slew and capacitance, drop,
-DRC, LVS, routing, power, the bench on the final netlist and the equivalence, and failed only `rebuilt` on the
-views of run r13. With r14's views committed (976d740), the whole sign-off of the same layout reads SIGNOFF
-OPEN: 28 passed, open: mutants. `make checks` passes, the views comparison at SS and FF included. A clean
-`make signoff` of the final commit from an empty build was not run: a second clean clone, started at a40870d,
-gave byte-identical databases through the clock tree, the same global-route figures, instances, placement and
-route guides as r14, and the same detailed-route violation counts as far as it ran. Later commits change no
-flow, constraint, RTL or test file against 0612281.
+reasons why none of the five survivors can change a port. Run r16 is the latest (`runs/r16_clean_signoff.rst`):
+one `make signoff` at 8 threads from a clean checkout of commit 378c411 with an empty build, uninterrupted, in
+3 hours 1 minute. It reads SIGNOFF OPEN: 27 passed, open: mutants (the `record` check writes `runs/signoff.csv`
+in that run and compares nothing). Setup and hold are met in every mode and corner (+7.3 ps setup at SS, +5.8 ps
+hold at FF), and so are the port-register bound (43.5 ps against 47.05), clock-pin slew, signal slew and
+capacitance, drop, DRC, LVS, routing, power, the bench on the final netlist and the equivalence; `make checks`
+passes in the same run, the three power ratios and the views comparison at SS and FF included. Its final DEF and
+netlist are byte-identical to those of run r14 (`runs/r14_port_clock_hops.rst`), which built the same layout from
+a clean run continued at two later commits, and `runs/signoff.csv` came out identical. Later commits change only
+the records, this README and the reason text of the pending row.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
@@ -29,42 +27,43 @@ in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Ru
 The RTL is frozen at commit 5b365d1 (files under `rtl/`), which holds the 32 lanes of commit 56549e0 and the LVT
 clock gates that run r10 called for. From here an RTL change needs a reason from a report, a review or a failing test.
 The outline follows from the specification's 54% starting utilization and 1.6:1 ratio (`flow/outline.tcl`,
-runs r09 to r14):
+runs r09 to r16):
 
 | Item | Value |
 |---|---|
 | core | 215.136 x 134.460 um, 28,927 um2 |
 | die | 219.456 x 138.780 um, die_area_um2 = 30,456 |
 | starting utilization | 54.03% by the outline, 53.89% measured on the floorplan after the scan swap and the taps |
-| final utilization | 57.02% (cells, taps and macros over the core, run r14) |
+| final utilization | 57.02% (cells, taps and macros over the core, runs r14 and r16) |
 
 The locked limits do not yet carry this outline as a goal on `die_area_um2`.
 
 ## Targets
 
-Figures come from run r14 at commit 0612281 unless the run column says otherwise. Timing is signoff's, on
+Figures come from run r16 at commit 378c411 (the same layout and figures as run r14 at 0612281) unless the run
+column says otherwise. Timing is signoff's, on
 extracted wires. The SRAM views are typical only, so paths and power that touch the macros are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +7.3 ps (func and capture, bank 1's heap root to the filter's push), +133.3 ps (shift) | r14 |
-| core clock, hold | met at FF, 8 ps uncertainty | +5.8 ps at FF, +14.3 ps at TT, +18.9 ps at SS, every mode | r14 |
-| ring clock | 5.0 ns, asynchronous to the core clock | met | r14 |
-| clock-pin slew | at most 60 ps at TT | 24.4 ps | r14 |
-| port registers | within 5% of the period (47.05 ps) of the mean | 43.5 ps in capture at SS, 33.4 ps in func | r14 |
-| clock tree | | latency 357.4 ps at SS, skew 96.6 ps | r14 |
-| signal slew, capacitance | Liberty's limits | no pin over | r14 |
-| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) | r14 bench |
+| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +7.3 ps (func and capture, bank 1's heap root to the filter's push), +133.3 ps (shift) | r16 |
+| core clock, hold | met at FF, 8 ps uncertainty | +5.8 ps at FF, +14.3 ps at TT, +18.9 ps at SS, every mode | r16 |
+| ring clock | 5.0 ns, asynchronous to the core clock | met | r16 |
+| clock-pin slew | at most 60 ps at TT | 24.4 ps | r16 |
+| port registers | within 5% of the period (47.05 ps) of the mean | 43.5 ps in capture at SS, 33.4 ps in func | r16 |
+| clock tree | | latency 357.4 ps at SS, skew 96.6 ps | r16 |
+| signal slew, capacitance | Liberty's limits | no pin over | r16 |
+| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) | r16 bench |
 | last beat to filter decision | at most 8 cycles | 6 cycles, RTL assertion held | every bench run |
-| cells | at most 96,000 (48,000 planned) | 59,600 synthesized, 55,483 logic cells, 66,738 in the final layout | r14 |
-| SLVT share | at most 25% of cells | 0.86% | r14 |
-| static IR drop | at most 2% per rail | 0.47% (3.30 mV) on VDD, 0.38% on VSS | r14 |
-| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed | r14 |
-| power at full rate | | 35.8 mW, of which 23.2 mW SRAM estimate | r14 |
-| idle power | at most 15% of full-rate standard-cell power | 9.7% (1.80 of 18.56 mW, typical corner) | r14 |
-| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.11 of 18.56 mW) | r14 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | r14 |
-| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% | r14 |
+| cells | at most 96,000 (48,000 planned) | 59,600 synthesized, 55,483 logic cells, 66,738 in the final layout | r16 |
+| SLVT share | at most 25% of cells | 0.86% | r16 |
+| static IR drop | at most 2% per rail | 0.47% (3.30 mV) on VDD, 0.38% on VSS | r16 |
+| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed | r16 |
+| power at full rate | | 35.8 mW, of which 23.2 mW SRAM estimate | r16 |
+| idle power | at most 15% of full-rate standard-cell power | 9.7% (1.80 of 18.56 mW, typical corner) | r16 |
+| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.11 of 18.56 mW) | r16 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | r16 |
+| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% | r16 |
 
 Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/power_by_unit_quarter.txt` and
 `runs/power_by_unit_idle.txt`.
@@ -78,7 +77,7 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
   with every input, the reset included, left free and the instances cut out.
 - The last setup miss of run r14 (-1.5 ps at SS, `vec_valid` to the stream's count gate) is closed by a stage of
   three named clock-cell swaps (`flow/eco_gate_clocks.tcl`), which fails if the layout that the flow builds does
-  not hold those cells. The cause is in the tree stage: a move that advances a tree buffer for late port
+  not hold those cells; the clean run r16 built them again and the stage applied. The cause is in the tree stage: a move that advances a tree buffer for late port
   registers also advances the clock gates behind it, and the stage does not yet check their enables' setup.
 - The incremental detailed route of the ECO stages cannot be judged by the router's own count on this layout:
   one pass over an unchanged routed database reports 1,523 M1 and M2 spacing violations that sign-off's DRC and
