@@ -18,8 +18,10 @@ Reproducibility against run r14
   hold -5.61 ps and then +14.66 ps, TNS -62.83 ps). The differing bytes were not traced.
 - The detailed route reported the same violation counts after each pass as r14 (25,704, 4,383, 3,574, 87, 18, 13,
   13, 3, 1 and 0).
-- The ECO stages made the same moves: 6 clock buffers of port registers in two passes, the threshold swaps, no hold
-  buffer (the margin of 0 since a40870d), and the three named swaps of ``flow/eco_gate_clocks.tcl``.
+- The ECO stages made the same moves: 7 clock buffers of port registers in two passes, 212 cells on hold paths
+  made slower, 1 slew driver and 16 cells on failing setup paths made faster (the list of 236 swaps is
+  byte-identical to r14's), no hold buffer (``eco buffers: 0 hold endpoints under 0 ps``, the margin of 0 since
+  a40870d), and the three named swaps of ``flow/eco_gate_clocks.tcl``.
 - The final DEF (``6_final.def``) and netlist (``6_final.v``) are byte-identical to r14's. The GDS holds the same
   records as r14's apart from the dates of its library and structure headers, and the SPEF is the same apart from
   its date line. The databases differ in a few bytes, as at global route.
