@@ -111,13 +111,10 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_PORT)
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 
-# hold buffers where the swaps leave an endpoint under 0 ps in the flow's view, and where setup leaves 60 ps. the
-# flow's view of hold read about 6 ps below signoff's in run r08 and 9 ps below in run r13 (+2.0 against +11.2 at
-# FF), and equalled it in run r14 (+1.7 on u_cmd/held_status_q[0]). the buffers' incremental detailed route can't
-# be judged by the router's own count on this layout (run r13: 1,523 spacing violations reported on the unchanged
-# routed database, none in sign-off's checks), and in run r14 the earlier margin of 3 ps started that route for
-# that one endpoint, so the stage now acts only on a miss.
-ECO_HOLD = ECO_HOLD_MARGIN=0 ECO_HOLD_ROOM=60 ECO_HOLD_CELL=HB1xp67_ASAP7_75t_R
+# the swaps must leave every endpoint at 0 ps of hold or more in the flow's view, which read about 6 ps below
+# signoff's in run r08, 9 ps below in run r13 and equal to it in run r14. a miss stops the run with the endpoints
+# named (flow/eco_buffers.tcl gives why no hold buffer is inserted there).
+ECO_HOLD = ECO_HOLD_MARGIN=0
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb $(DIGESTS)/eco_buffers
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_buffers.tcl RUN_LOG_NAME_STEM=5_5_eco_buffers $(ECO_HOLD)
 

@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` writes the views from the final database, each corner in a session of its own, into
-``build/views``. The LEF and the two Liberty models are also kept in ``views/`` of the repository, and every whole
+``build/views``. The LEF and the four Liberty models are also kept in ``views/`` of the repository, and every whole
 sign-off run compares the files just built with them.
 
 .. list-table::
@@ -25,7 +25,11 @@ sign-off run compares the files just built with them.
      - abstract for placement and routing at the top: pins on their layers and edges, obstructions on M1 to M8,
        supply pins on M9
    * - ``levanzo_tkf_ss.lib``, ``levanzo_tkf_ff.lib``
-     - timing models at SS and FF, from the final netlist with that corner's parasitics, without OCV derate
+     - setup models at SS and FF (late arcs), from the final netlist with that corner's parasitics, without OCV
+       derate; read with ``read_liberty -max`` or as a scene's ``-liberty_max``
+   * - ``levanzo_tkf_ss_hold.lib``, ``levanzo_tkf_ff_hold.lib``
+     - hold models at SS and FF (early clock-to-output arcs, the same checks); read with ``read_liberty -min`` or
+       as a scene's ``-liberty_min``
    * - ``levanzo_tkf.v``
      - netlist, for flat timing and gate-level simulation at the top
    * - ``levanzo_tkf_ss.spef``, ``levanzo_tkf_ff.spef``
@@ -33,12 +37,34 @@ sign-off run compares the files just built with them.
    * - ``levanzo_tkf_func.sdc``, ``levanzo_tkf_capture.sdc``, ``levanzo_tkf_shift.sdc``
      - constraints of each mode, with every number resolved and nothing sourced from outside the views
 
-The timing models carry one arc for each output edge, the late one, so their early clock-to-output equals the
-late one. Hold at the top on paths from the block's outputs must therefore be timed flat, with the netlist and
-SPEF (``make views-compare`` shows the difference, up to 96.8 ps at SS and 55.1 ps at FF). The inputs' setup
-and hold arcs agree with flat timing of the same database to 0.1 ps, and the late clock-to-output within 0.9 ps
-at SS and 0.8 ps at FF. The output buffers stand next to their pins, so the model's arcs hold the wires to the
-pins (in run r11, before they were moved there, ``res_data`` read 11.8 ps early at SS).
+OpenSTA's model writer gives each output one clock-to-output arc for each clock edge, taken from the late path
+alone, and a Liberty timing group holds one delay table for each output edge. Each corner therefore has two
+models, written in the same session from the same netlist and parasitics. The setup model is the writer's file.
+The hold model is the same file with every clock-to-output table moved by the difference between the earliest and
+the latest arrival at that output bit and edge in flat timing, so that its early arcs are the early paths. Both
+carry the inputs' setup and hold checks and the clock-tree insertion arcs. The top reads them as a pair at each
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Setup (late) analysis
+     - Hold (early) analysis
+   * - SS
+     - ``levanzo_tkf_ss.lib``
+     - ``levanzo_tkf_ss_hold.lib``
+   * - FF
+     - ``levanzo_tkf_ff.lib``
+     - ``levanzo_tkf_ff_hold.lib``
+
+``make views-compare`` times each pair against flat timing of the netlist and SPEF that it was written from and
+holds every figure to 5 ps, early clock-to-output included. On the layout of run r16 the inputs' setup and hold arcs
+agreed to 0.1 ps and the clock-to-output arcs, late and early, to 0.9 ps at both corners. Read alone, the setup
+model gives early clock-to-output figures up to 96.8 ps (SS) and 55.1 ps (FF) later than the block's, which is
+optimistic for hold at the top. The output buffers stand next to their pins, so the models' arcs hold the wires to
+the pins (in run r11, before they were moved there, ``res_data`` read 11.8 ps early at SS).
 
 Ports and budgets
 -----------------

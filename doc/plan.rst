@@ -896,7 +896,7 @@ and corner.
 A move that advances a tree buffer also advances any clock gate behind it, and a gate's enable then has that much
 less setup. In run r14 the stage moved ``clkbuf_leaf_6_clk`` 54.3 ps earlier for u_cmd's late port registers, and
 the stream's count gate behind it missed setup from ``vec_valid`` by 1.5 ps at SS, on a path whose cells are all
-SLVT. The clock-gate ECO stage (``flow/eco_gate_clocks.tcl``, after the hold-buffer stage) takes that buffer to RVT
+SLVT. The clock-gate ECO stage (``flow/eco_gate_clocks.tcl``, after the hold stage) takes that buffer to RVT
 and u_cmd's scan clock gate and its first tree buffer to SLVT, which keeps u_cmd's registers about where they were; no
 wire changes. The stage names its cells and fails when the layout does not match them. The tree stage does not
 yet check the setup of the enables behind a move, which is where the next change belongs.

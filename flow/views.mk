@@ -21,12 +21,13 @@ VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs VIEWS_DIR=$
 
 VIEWS_FILES = $(VIEWS)/$(VIEWS_NAME).gds $(VIEWS)/$(VIEWS_NAME).lef $(VIEWS)/$(VIEWS_NAME).v \
 	$(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_NAME)_%.spef) $(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_NAME)_%.lib) \
+	$(VIEWS_CORNERS:%=$(VIEWS)/$(VIEWS_NAME)_%_hold.lib) \
 	$(VIEWS_MODES:%=$(VIEWS)/$(VIEWS_NAME)_%.sdc)
 
 # the port budgets of the mode SDCs come from signoff's helper, which the written views no longer need
 VIEWS_CONSTRAINTS = constraints/clocks.tcl constraints/interfaces.tcl constraints/async_resets.tcl /opt/signoff/sdc.tcl
 
-.PHONY: views views-compare views-compare-fault picture
+.PHONY: views views-compare views-compare-fault views-compare-corner-fault views-compare-hold-fault picture
 
 # every session loads the whole layout, so they run one after another
 .NOTPARALLEL: views views-compare
@@ -45,10 +46,10 @@ $(VIEWS)/$(VIEWS_NAME).lef $(VIEWS)/$(VIEWS_NAME).v &: $(VIEWS_DATABASE) flow/vi
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
 
-# parasitics and Liberty, one corner a session. with several corners loaded, every model gets the slow
-# clock-to-output.
-$(VIEWS)/$(VIEWS_NAME)_%.lib $(VIEWS)/$(VIEWS_NAME)_%.spef: $(VIEWS_DATABASE) constraints/views.sdc \
-		$(VIEWS_CONSTRAINTS) flow/views_model.tcl $(FLOW_SETTINGS)
+# parasitics, the setup model and the hold model, one corner a session. with several corners loaded, every model
+# gets the slow clock-to-output.
+$(VIEWS)/$(VIEWS_NAME)_%_hold.lib $(VIEWS)/$(VIEWS_NAME)_%.lib $(VIEWS)/$(VIEWS_NAME)_%.spef: $(VIEWS_DATABASE) \
+		constraints/views.sdc $(VIEWS_CONSTRAINTS) flow/views_model.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_model.tcl RUN_LOG_NAME_STEM=views_model_$* VIEWS_CORNER=$(VIEWS_CORNER_$*) \
 		VIEWS_CORNER_NAME=$*
@@ -69,17 +70,26 @@ views-compare: $(VIEWS_CORNERS:%=views-compare-%)
 
 views-compare-%: $(VIEWS_FILES) flow/views_compare.tcl
 	@mkdir -p $(VIEWS_COMPARE)
-	VIEWS_MODEL=$(VIEWS)/$(VIEWS_NAME)_$*.lib VIEWS_TABLE=$(VIEWS_COMPARE)/$*.txt $(call views_compare,$*) \
-		> $(VIEWS_COMPARE)/$*.log 2>&1; status=$$?; \
+	VIEWS_MODEL=$(VIEWS)/$(VIEWS_NAME)_$*.lib VIEWS_HOLD_MODEL=$(VIEWS)/$(VIEWS_NAME)_$*_hold.lib \
+		VIEWS_TABLE=$(VIEWS_COMPARE)/$*.txt $(call views_compare,$*) > $(VIEWS_COMPARE)/$*.log 2>&1; status=$$?; \
 		grep -A1000 "^views compare at" $(VIEWS_COMPARE)/$*.log || tail $(VIEWS_COMPARE)/$*.log; \
 		[ $$status = 0 ] && grep -q "^PASS views compare ($*)" $(VIEWS_COMPARE)/$*.log
 
-# the slow corner's flat timing against the fast corner's model must fail
-views-compare-fault: $(VIEWS_FILES) flow/views_compare.tcl
+# the slow corner's flat timing against the fast corner's models must fail, and so must the fast corner's setup
+# model read in the place of its hold model, since its early figures are then the late ones
+views-compare-fault: views-compare-corner-fault views-compare-hold-fault
+
+views-compare-corner-fault: $(VIEWS_FILES) flow/views_compare.tcl
 	@mkdir -p $(VIEWS_COMPARE)
-	! VIEWS_MODEL=$(VIEWS)/$(VIEWS_NAME)_ff.lib VIEWS_TABLE=$(VIEWS_COMPARE)/fault.txt $(call views_compare,ss) \
-		> $(VIEWS_COMPARE)/fault.log 2>&1
+	! VIEWS_MODEL=$(VIEWS)/$(VIEWS_NAME)_ff.lib VIEWS_HOLD_MODEL=$(VIEWS)/$(VIEWS_NAME)_ff_hold.lib \
+		VIEWS_TABLE=$(VIEWS_COMPARE)/fault.txt $(call views_compare,ss) > $(VIEWS_COMPARE)/fault.log 2>&1
 	grep "^FAIL views compare (ss): .* differ by more than" $(VIEWS_COMPARE)/fault.log
+
+views-compare-hold-fault: $(VIEWS_FILES) flow/views_compare.tcl
+	@mkdir -p $(VIEWS_COMPARE)
+	! VIEWS_MODEL=$(VIEWS)/$(VIEWS_NAME)_ff.lib VIEWS_HOLD_MODEL=$(VIEWS)/$(VIEWS_NAME)_ff.lib \
+		VIEWS_TABLE=$(VIEWS_COMPARE)/hold_fault.txt $(call views_compare,ff) > $(VIEWS_COMPARE)/hold_fault.log 2>&1
+	grep "^FAIL views compare (ff): .* differ by more than .* early" $(VIEWS_COMPARE)/hold_fault.log
 
 # layout picture for the README, from the final GDS, or from the database while there is no GDS
 PICTURE = runs/layout.png

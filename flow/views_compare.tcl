@@ -1,11 +1,12 @@
 # usage: sta -exit flow/views_compare.tcl with VIEWS_DIR, VIEWS_NAME, VIEWS_CORNER_NAME, VIEWS_LIBRARIES,
-# VIEWS_MODEL and VIEWS_TABLE; VIEWS_MODEL may name another corner's Liberty, which must fail
+# VIEWS_MODEL (setup), VIEWS_HOLD_MODEL and VIEWS_TABLE. a model of another corner, or a setup model in the place
+# of the hold model, must fail.
 proc fail {message} {
   puts "FAIL views compare ($::env(VIEWS_CORNER_NAME)): $message"
   exit 1
 }
 
-foreach name {VIEWS_DIR VIEWS_NAME VIEWS_CORNER_NAME VIEWS_LIBRARIES VIEWS_MODEL VIEWS_TABLE} {
+foreach name {VIEWS_DIR VIEWS_NAME VIEWS_CORNER_NAME VIEWS_LIBRARIES VIEWS_MODEL VIEWS_HOLD_MODEL VIEWS_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL views compare: $name is not set"
     exit 1
@@ -16,7 +17,7 @@ set corner $::env(VIEWS_CORNER_NAME)
 set netlist $::env(VIEWS_DIR)/$design.v
 set parasitics $::env(VIEWS_DIR)/${design}_$corner.spef
 file delete $::env(VIEWS_TABLE)
-foreach file [list $netlist $parasitics $::env(VIEWS_MODEL) {*}$::env(VIEWS_LIBRARIES)] {
+foreach file [list $netlist $parasitics $::env(VIEWS_MODEL) $::env(VIEWS_HOLD_MODEL) {*}$::env(VIEWS_LIBRARIES)] {
   if {![file exists $file]} {
     fail "no file at $file"
   }
@@ -24,8 +25,7 @@ foreach file [list $netlist $parasitics $::env(VIEWS_MODEL) {*}$::env(VIEWS_LIBR
 set port_patterns {vec_* cmd_* res_* ring_*}
 
 # each figure in ps with the port delays and uncertainty at zero: setup and hold that an input needs around
-# the clock edge at the clock port, and the latest and earliest change at an output after it. single is 1
-# where an output's earliest change equals its latest on each edge, as with a model of late arcs alone.
+# the clock edge at the clock port, and the latest and earliest change at an output after it
 proc measure {} {
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
@@ -61,17 +61,8 @@ proc measure {} {
       }
       set late [expr {[dict exists $arrivals max] ? [tcl::mathfunc::max {*}[dict get $arrivals max]] : ""}]
       set early [expr {[dict exists $arrivals min] ? [tcl::mathfunc::min {*}[dict get $arrivals min]] : ""}]
-      set single 1
-      if {$late eq "" || [llength [dict get $arrivals max]] != [llength [dict get $arrivals min]]} {
-        set single 0
-      } else {
-        foreach max [dict get $arrivals max] min [dict get $arrivals min] {
-          set single [expr {$single && abs($max - $min) < 0.01}]
-        }
-      }
       dict set figures $name late $late
       dict set figures $name early $early
-      dict set figures $name single $single
     }
   }
   return $figures
@@ -81,9 +72,11 @@ foreach library $::env(VIEWS_LIBRARIES) {
   read_liberty $library
 }
 
-# the model, in a wrapper with the block's own ports, is linked first: once the netlist is read, its module
-# would take the place of the Liberty cell of the same name
-read_liberty $::env(VIEWS_MODEL)
+# the models, in a wrapper with the block's own ports, are linked first: once the netlist is read, its module
+# would take the place of the Liberty cell of the same name. the setup model serves late paths and the hold
+# model early ones, as a chip reads them.
+read_liberty -max $::env(VIEWS_MODEL)
+read_liberty -min $::env(VIEWS_HOLD_MODEL)
 set wrapper [file rootname $::env(VIEWS_TABLE)]_wrapper.v
 set input [open $netlist]
 set header ""
@@ -108,7 +101,7 @@ close $handle
 read_verilog $wrapper
 link_design views_compare_top
 if {[get_lib_cells -quiet */$design] eq "" || [get_cells -quiet u_model] eq ""} {
-  fail "the model of $design was not linked from $::env(VIEWS_MODEL)"
+  fail "the model of $design was not linked from $::env(VIEWS_MODEL) and $::env(VIEWS_HOLD_MODEL)"
 }
 read_sdc constraints/views.sdc
 set_propagated_clock [all_clocks]
@@ -131,9 +124,6 @@ set rows {}
 dict for {name figures} $flat {
   regsub {\[\d+\]$} $name {} port
   dict for {figure value} $figures {
-    if {$figure eq "single"} {
-      continue
-    }
     set other [dict get $model $name $figure]
     if {($value eq "") != ($other eq "")} {
       fail "$name has a $figure figure in [expr {$value eq "" ? "the model" : "flat timing"}] alone"
@@ -144,39 +134,29 @@ dict for {name figures} $flat {
     set worse [expr {$figure eq "early" ? "min" : "max"}]
     set key [list $port $figure]
     if {![dict exists $rows $key]} {
-      dict set rows $key [list 0 $value $other 0 1]
+      dict set rows $key [list 0 $value $other 0]
     }
-    lassign [dict get $rows $key] bits flat_worst model_worst difference one_arc
-    if {$figure eq "early"} {
-      set one_arc [expr {$one_arc && [dict get $model $name single] && $other > $value - $limit}]
-    }
+    lassign [dict get $rows $key] bits flat_worst model_worst difference
     dict set rows $key [list [incr bits] [tcl::mathfunc::$worse $flat_worst $value] \
-      [tcl::mathfunc::$worse $model_worst $other] [expr {max($difference, abs($value - $other))}] $one_arc]
+      [tcl::mathfunc::$worse $model_worst $other] [expr {max($difference, abs($value - $other))}]]
   }
 }
 if {[dict size $rows] == 0} {
   fail "no port of $port_patterns has a timing path"
 }
 
-# the model holds one clock-to-output arc for each output edge, the late one, so its early figures are the late
-# ones, later than flat timing's. that difference is shown and left to flat timing at the chip; any other
-# over the limit fails.
 set handle [open $::env(VIEWS_TABLE) w]
-puts $handle "views compare at $corner: [file tail $::env(VIEWS_MODEL)] against flat timing of [file tail $netlist]\
-  with [file tail $parasitics], ps"
+puts $handle "views compare at $corner: [file tail $::env(VIEWS_MODEL)] and [file tail $::env(VIEWS_HOLD_MODEL)]\
+  against flat timing of [file tail $netlist] with [file tail $parasitics], ps"
 puts $handle [format "%-16s %5s %-7s %9s %9s %11s" port bits figure flat model difference]
 set passed 0
-set late_only 0
 set failed {}
 foreach key [lsort [dict keys $rows]] {
   lassign $key port figure
-  lassign [dict get $rows $key] bits flat_worst model_worst difference one_arc
+  lassign [dict get $rows $key] bits flat_worst model_worst difference
   set note ""
   if {$difference <= $limit} {
     incr passed
-  } elseif {$figure eq "early" && $one_arc} {
-    set note "over $limit ps, late arc only"
-    incr late_only
   } else {
     set note "over $limit ps"
     lappend failed "$port $figure"
@@ -191,5 +171,4 @@ close $handle
 if {[llength $failed]} {
   fail "[llength $failed] figures differ by more than $limit ps: [join $failed {, }]"
 }
-puts "PASS views compare ($corner): $passed figures within $limit ps, $late_only early clock-to-output figures\
-  over it where the model holds the late arc only"
+puts "PASS views compare ($corner): $passed figures within $limit ps"

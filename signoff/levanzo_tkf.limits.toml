@@ -71,3 +71,9 @@ output_ns = [0.0, 2.0]
 figure = "stream_efficiency"
 value = "bench_stream_beats * 32 / (bench_stream_cycles * bench_lanes)"
 min = 0.99
+
+# outline fixed at RTL freeze: 1.6:1 at 54% starting utilization with 32 lanes,
+# die 219.456 x 138.780 um (30,456.1 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 30457

@@ -136,3 +136,11 @@ built = "build/views/levanzo_tkf_ss.lib"
 [[rebuilt]]
 committed = "views/levanzo_tkf_ff.lib"
 built = "build/views/levanzo_tkf_ff.lib"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ss_hold.lib"
+built = "build/views/levanzo_tkf_ss_hold.lib"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ff_hold.lib"
+built = "build/views/levanzo_tkf_ff_hold.lib"

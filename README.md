@@ -81,8 +81,9 @@ Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/
   registers also advances the clock gates behind it, and the stage does not yet check their enables' setup.
 - The incremental detailed route of the ECO stages cannot be judged by the router's own count on this layout:
   one pass over an unchanged routed database reports 1,523 M1 and M2 spacing violations that sign-off's DRC and
-  routing checks do not find (run r13). The hold-buffer stage now acts only on a miss in the flow's view, and
-  fixes that change wires go into the flow ahead of routing.
+  routing checks do not find (run r13). The hold stage after the swaps therefore inserts no buffer: an endpoint
+  under 0 ps of hold in the flow's view stops the run with its name and slacks, and fixes that change wires go
+  into the flow ahead of routing.
 - The port-register bound is met with 3.5 ps to spare in capture mode at SS; the tree stage's global routes read
   far loads of long clock nets early (`make clock-probe`, `runs/clock_probe_r13.txt`), and the long level-2 nets
   themselves are not split.
@@ -106,9 +107,9 @@ The tree stage ends with a global route on which the port registers are brought 
 (`flow/port_clock.tcl`). The global-route stage repairs hold a second time with the large hold buffers barred
 (`flow/grt_hold.tcl`), for inputs whose setup room the flow's hold buffer does not fit. After routing, the ECO
 stage swaps the clock buffers of port registers still more than 44 ps out, then threshold voltages for hold, slew
-and setup; a second ECO stage adds hold buffers where the swaps leave an endpoint missing in the flow's view and
-routes them incrementally (in run r12 that route did not converge and in run r14 it was stopped, and the stage
-is meant to find nothing); a third swaps the named clock cells of `flow/eco_gate_clocks.tcl`. `make clock-probe` compares the tree
+and setup; a second ECO stage (`flow/eco_buffers.tcl`) stops the run, naming each endpoint and its slacks, where
+the swaps leave hold under 0 ps in the flow's view, since the hold buffers' incremental route did not converge in
+run r12 and was stopped in run r14; a third swaps the named clock cells of `flow/eco_gate_clocks.tcl`. `make clock-probe` compares the tree
 stage's global-route clock latencies with the extracted ones. `make checks`
 runs the project's own measurements: scan shift through every chain of the final netlist, the
 four-state reset simulation of the RTL, the synthesized and the final netlists, utilization at the start and the
@@ -116,5 +117,6 @@ end, SLVT share, the three power ratios with the power of each unit on the final
 clock latency and skew at each corner and mode, and the comparison of the Liberty models with flat timing.
 `make checks-faults` shows each of them failing on a bad input. The SDC sets no clock-path slew limit, so no own
 check covers it, and signoff's clock-pin slew check stands. `make views` writes the hand-off views (GDS, LEF,
-netlist, SPEF at each corner, Liberty at SS and FF, an SDC for each mode) into `build/views`, and
+netlist, SPEF at each corner, a setup and a hold Liberty model at SS and FF, an SDC for each mode) into
+`build/views`, and
 `make ir-place` estimates the static drop on the placed design.
