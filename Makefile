@@ -30,6 +30,7 @@ ORFS_LATE = $(ORFS_MAKE) DONT_USE_CELLS="$(LATE_DONT_USE)"
 
 include scripts/checks.mk
 include flow/views.mk
+include formal/standin.mk
 
 .PHONY: synth floorplan place cts grt route eco final signoff ci early check-place check-floorplan ir-place \
 	check-floorplan-fault lock-design-bench clock-probe clean

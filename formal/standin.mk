@@ -1,0 +1,19 @@
+# stand-ins for the mutant survivors that the sign-off proof leaves undecided, included by the Makefile once BUILD is
+# set
+
+STANDIN = $(BUILD)/standin
+
+.PHONY: mutant-standin mutant-standin-fault
+
+mutant-standin:
+	formal/standin.sh check $(STANDIN)/check
+
+# a drain order that never empties, a product loaded with its operands, a reset shorter than its minimum and a
+# queue that sends the youngest candidate first must each be found
+mutant-standin-fault:
+	@mkdir -p $(STANDIN)
+	! formal/standin.sh fault $(STANDIN)/fault > $(STANDIN)/fault.log 2>&1
+	grep "^FAIL heap drain pick (survivor 32): counterexample on the defect" $(STANDIN)/fault.log
+	grep "^FAIL lane product load (survivor 11): counterexample on the defect" $(STANDIN)/fault.log
+	grep "^FAIL reduce reset flags (survivor 12): counterexample on the defect" $(STANDIN)/fault.log
+	grep "^FAIL bank index order (survivors 1, 24): .* took index" $(STANDIN)/fault.log
