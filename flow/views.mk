@@ -93,7 +93,7 @@ views-compare-hold-fault: $(VIEWS_FILES) flow/views_compare.tcl
 
 # layout picture for the README, from the final GDS, or from the database while there is no GDS
 PICTURE = runs/layout.png
-PICTURE_WIDTH = 800
+PICTURE_WIDTH = 1200
 PICTURE_GDS = $(VIEWS_GDS)
 PICTURE_ODB = $(VIEWS_ODB)
 PICTURE_WORK = $(BUILD)/picture
