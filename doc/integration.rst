@@ -3,8 +3,9 @@ Levanzo-TKF integration notes
 
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
-*Levanzo-TKF specification*. The figures below come from run r14 (layout of commit 0612281) unless a line names
-another run; run r16, one clean ``make signoff`` of commit 378c411, rebuilt the same layout with the same figures.
+*Levanzo-TKF specification*. Release 1.0 is commit 7cb8047, and its views come from run r17, one clean
+``make signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
+another run; runs r16 and r17 rebuilt the same layout with the same figures.
 
 Views
 -----
@@ -37,9 +38,12 @@ sign-off run compares the files just built with them.
    * - ``levanzo_tkf_func.sdc``, ``levanzo_tkf_capture.sdc``, ``levanzo_tkf_shift.sdc``
      - constraints of each mode, with every number resolved and nothing sourced from outside the views
 
-OpenSTA's model writer gives each output one clock-to-output arc for each clock edge, taken from the late path
-alone, and a Liberty timing group holds one delay table for each output edge. Each corner therefore has two
-models, written in the same session from the same netlist and parasitics. The setup model is the writer's file.
+OpenSTA's model writer (``write_timing_model``) gives each output one clock-to-output arc for each clock edge,
+and its source takes that arc from the latest arrival alone, while its input checks come in setup and hold pairs.
+A Liberty timing group holds one delay table for each output edge, and the installed readers take early and late
+models as separate files (``read_liberty -min`` and ``-max``, or a scene's ``-liberty_min`` and
+``-liberty_max``). Each corner therefore has two models, written in the same session from the same netlist and
+parasitics. The setup model is the writer's file.
 The hold model is the same file with every clock-to-output table moved by the difference between the earliest and
 the latest arrival at that output bit and edge in flat timing, so that its early arcs are the early paths. Both
 carry the inputs' setup and hold checks and the clock-tree insertion arcs. The top reads them as a pair at each
@@ -60,7 +64,7 @@ corner:
      - ``levanzo_tkf_ff_hold.lib``
 
 ``make views-compare`` times each pair against flat timing of the netlist and SPEF that it was written from and
-holds every figure to 5 ps, early clock-to-output included. On the layout of run r16 the inputs' setup and hold arcs
+holds every figure to 5 ps, early clock-to-output included. In run r17 the inputs' setup and hold arcs
 agreed to 0.1 ps and the clock-to-output arcs, late and early, to 0.9 ps at both corners. Read alone, the setup
 model gives early clock-to-output figures up to 96.8 ps (SS) and 55.1 ps (FF) later than the block's, which is
 optimistic for hold at the top. The output buffers stand next to their pins, so the models' arcs hold the wires to

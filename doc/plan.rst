@@ -1040,7 +1040,7 @@ Measured results
      - Source
    * - bench runs
      - all twelve pass at 32 lanes, on the RTL and on the final netlist
-     - sign-off bench and gate-level simulation, runs r14 and r16
+     - sign-off bench and gate-level simulation, runs r14, r16 and r17
    * - stream efficiency
      - 1.00 (4,800 beats in 4,800 cycles), at least 0.99 required
      - bench run ``workload`` at 32 lanes
@@ -1056,10 +1056,10 @@ Measured results
    * - mutants
      - 26 of 30 caught (86.7%) on the RTL of 56549e0, 25 of 30 (83.3%) on the RTL of 5b365d1, whose gate
        change gives another draw; 17 of 20 in control logic (85%)
-     - sign-off mutant check at 32 lanes, runs r11, r13, r14 and r16
+     - sign-off mutant check at 32 lanes, runs r11, r13, r14, r16 and r17
    * - cells and registers
      - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,738 in the final layout
-     - runs r14 and r16
+     - runs r14, r16 and r17
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database of run r08 (16 lanes)
@@ -1068,20 +1068,20 @@ Measured results
      - placed database
    * - setup and hold, routed
      - +7.3 ps setup at SS, +5.8 ps hold at FF, every mode
-     - sign-off, runs r14 and r16
+     - sign-off, runs r14, r16 and r17
    * - clock tree
      - 357.4 ps latency at SS, 96.6 ps skew, clock-pin slew 24.4 ps at TT, port registers up to 33.4 ps from
        the mean in func and 43.5 ps in capture against 47.05 ps
-     - sign-off, runs r14 and r16
+     - sign-off, runs r14, r16 and r17
    * - static IR drop
      - 0.47% on VDD and 0.38% on VSS, at most 2% allowed
-     - sign-off, runs r14 and r16
+     - sign-off, runs r14, r16 and r17
    * - SLVT share
      - 0.86%, at most 25% allowed
-     - final database, runs r14 and r16
+     - final database, runs r14, r16 and r17
    * - idle and one beat in four
      - 9.7% and 32.9% of the full-rate standard-cell power (1.80 and 6.11 of 18.56 mW)
-     - power runs on the final netlist, runs r14 and r16
+     - power runs on the final netlist, runs r14, r16 and r17
 
 Two branches are not reached: the bypass of the reset synchronizers, which only ``test_mode`` selects and the
 scan shift simulation covers, and the cycle in which the command unit would find the result unit busy when a scan
@@ -1113,5 +1113,11 @@ and the output register does not load.
      - The flop nodes and K do not change from the drain start until the flop nodes have been sent.
    * - upper pending flag of a heap row buffer left set after its entry is sent
      - The buffer is freed in the same cycle, and both pending flags are written again when it is refilled.
+
+``make mutant-standin``, part of ``make checks``, checks the fact on which each of the five reasons rests. The flop
+pick of survivor 32, the lane load order of survivor 11 and the reset flags of survivor 12 are proved unbounded on
+the units that hold them, the last for resets that begin once a scan has loaded the vector length register. The
+index order of takes at every bank, with no SRAM compare decided by the index (survivors 1 and 24), is an assertion
+bound into the testbench over its twelve runs. ``make mutant-standin-fault`` fails on a defect for each fact.
 
 The README lists every target against its measured figure and the items still open.

@@ -7,20 +7,132 @@ lanes, about 60,000 cells and five SRAM macros.
 
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
-The block is not signed off: its one open item is the mutant draw, which `signoff/pending` lists with the
-reasons why none of the five survivors can change a port. Run r16 is the latest (`runs/r16_clean_signoff.rst`):
-one `make signoff` at 8 threads from a clean checkout of commit 378c411 with an empty build, uninterrupted, in
-3 hours 1 minute. It reads SIGNOFF OPEN: 27 passed, open: mutants (the `record` check writes `runs/signoff.csv`
-in that run and compares nothing). Setup and hold are met in every mode and corner (+7.3 ps setup at SS, +5.8 ps
-hold at FF), and so are the port-register bound (43.5 ps against 47.05), clock-pin slew, signal slew and
-capacitance, drop, DRC, LVS, routing, power, the bench on the final netlist and the equivalence; `make checks`
-passes in the same run, the three power ratios and the views comparison at SS and FF included. Its final DEF and
-netlist are byte-identical to those of run r14 (`runs/r14_port_clock_hops.rst`), which built the same layout from
-a clean run continued at two later commits, and `runs/signoff.csv` came out identical. Later commits change only
-the records, this README and the reason text of the pending row.
+Release 1.0 is commit 7cb8047, checked by run r17 (`runs/r17_release.rst`) with the verdict SIGNOFF OPEN
+and the mutant draw as its only open item. The block is therefore not signed off. `signoff/pending` lists that item
+as a `tool:` row, and `make mutant-standin` stands in for it, as described under Release 1.0 below.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
+
+## Release 1.0
+
+Run r17 was one `make signoff THREADS=8` of commit 7cb8047 in the project's own checkout, with a clean working
+tree, an empty build folder and an empty environment, uninterrupted, followed by `make views`. It started at
+22:48 on 26 December 2026 and ended at 02:20, after 3 hours 31 minutes. The `lock` check compared the locked
+limits, and `runs/signoff.csv` is the file that its `record` check wrote. The verdict:
+
+```
+PASS  lock         2 of 2 items passed, 0 s
+PASS  rebuilt      5 of 5 items passed, 1 s
+PASS  goals        2 of 2 items passed, 0 s
+OPEN  mutants      1 of 2 items passed, 1083 s
+      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+N/A   record       34 figures were written to runs/signoff.csv, not compared
+SIGNOFF OPEN levanzo_tkf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+```
+
+Every check but the mutant draw passed, `make checks` passed in the same run, and `make checks-faults` on its
+build showed every own check failing on its bad input. `signoff run --release` was not run, because
+`signoff/pending` is not empty. The layout is the one that runs r14 and r16 built: the final DEF and netlist are
+byte-identical to run r16's, the GDS apart from the dates of its library and structure headers and the SPEF apart
+from its date line, and `runs/signoff.csv` came out identical to the committed one. A second sign-off of the same
+build without `--record` compared that file (`record` 36 of 36) and read SIGNOFF OPEN with 29 passed and the
+mutant draw open.
+
+### Targets
+
+Figures come from run r17 at commit 7cb8047. Timing is signoff's, on extracted wires. The SRAM views are typical
+only, so paths and power that touch the macros are estimates.
+
+| Target | Limit | Measured |
+|---|---|---|
+| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +7.3 ps (func and capture, bank 1's heap root to the filter's push), +133.3 ps (shift) |
+| core clock, hold | met at FF, 8 ps uncertainty | +5.8 ps at FF, +14.3 ps at TT, +18.9 ps at SS, every mode |
+| ring clock | 5.0 ns, asynchronous to the core clock | met |
+| clock-pin slew | at most 60 ps at TT | 24.4 ps |
+| port registers | within 5% of the period (47.05 ps) of the mean | 43.5 ps in capture at SS, 33.4 ps in func |
+| clock tree | | latency 357.4 ps at SS, skew 96.6 ps |
+| signal slew, capacitance | Liberty's limits | no pin over |
+| die area | at most 30,457 um2 | 30,456.1 um2 (219.456 x 138.780 um) |
+| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) |
+| last beat to filter decision | at most 8 cycles | 6 cycles, RTL assertion held in every bench run |
+| cells | at most 96,000 (48,000 planned) | 59,600 synthesized, 55,483 logic cells, 66,738 in the final layout |
+| utilization | 54% +- 1 point at the start | 53.89% at the start, 57.02% at the end |
+| SLVT share | at most 25% of cells | 0.86% |
+| static IR drop | at most 2% per rail | 0.47% (3.30 mV) on VDD, 0.38% on VSS |
+| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed |
+| power at full rate | | 35.8 mW, of which 23.2 mW SRAM estimate |
+| idle power | at most 15% of full-rate standard-cell power | 9.7% (1.80 of 18.56 mW, typical corner) |
+| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.11 of 18.56 mW) |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches |
+| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% |
+| models against flat timing | within 5 ps | within 0.9 ps at SS and FF, early clock-to-output included |
+
+Power by unit for the three power runs is in `runs/power_by_unit_workload.txt`, `runs/power_by_unit_quarter.txt`
+and `runs/power_by_unit_idle.txt`.
+
+### Views delivered
+
+`make views` writes these into `build/views` from the final database. The LEF and the four Liberty models are also
+committed in `views/`, and the `rebuilt` check of every whole sign-off run compares the files just built with them.
+`doc/integration.rst` (Views) says how the top reads them.
+
+| View | Use |
+|---|---|
+| `levanzo_tkf.gds` | layout, the GDS that sign-off read |
+| `levanzo_tkf.lef` | abstract for placement and routing at the top |
+| `levanzo_tkf.v` | netlist, for flat timing and gate-level simulation |
+| `levanzo_tkf_ss.lib`, `levanzo_tkf_ff.lib` | setup models (late arcs) at SS and FF |
+| `levanzo_tkf_ss_hold.lib`, `levanzo_tkf_ff_hold.lib` | hold models (early clock-to-output arcs) at SS and FF |
+| `levanzo_tkf_ss.spef`, `levanzo_tkf_ff.spef` | parasitics of the routed block |
+| `levanzo_tkf_func.sdc`, `levanzo_tkf_capture.sdc`, `levanzo_tkf_shift.sdc` | constraints of each mode |
+
+### Closed in this release
+
+- The outline is a goal of the locked limits (`die_area_um2` at most 30,457), and the `goals` check of run r17
+  read 30,456.1 um2.
+- Hold at the top can be timed on the models: each corner has a hold model beside its setup model, and the views
+  comparison holds the early figures to 5 ps like the late ones. With the setup model read in the place of the
+  hold model it fails on the 7 output groups (`make views-compare-fault`).
+- The hold stage after the ECO swaps no longer starts an incremental route: an endpoint under 0 ps of hold in the
+  flow's view stops the run with the endpoints named. On run r16's database with a margin of 20 ps it stopped with
+  1,076 endpoints listed; at the flow's margin of 0 ps it found none and wrote a database byte-identical to r16's.
+- The layout picture above shows the routed block: signal routing by layer over a dimmed supply grid, the five
+  SRAM macros named, and the pin groups on their edges.
+
+### Open
+
+- Mutants: 25 of the 30 drawn mutants are caught (83.3%, against 85%), the same draw and survivors in every run
+  with signoff 1.6d on this RTL, r17 included. The check counts five survivors that its equivalence proof cannot
+  decide on the whole design: it stops at its bound of 8 time frames for three of them, and for the other two it
+  starts from zeros with every input, the reset included, left free and the instances cut out. `make
+  mutant-standin`, which `make checks` runs, stands in for the row with the fact that each survivor's reason rests
+  on:
+
+  | Survivors | Fact | How |
+  |---|---|---|
+  | 32 | the heap drain's flop pick reaches the output mux only when it is zero, and the output register does not load then | proved unbounded on the heap bank alone (k-induction, smtbmc with z3), SRAM read data left free |
+  | 11 | a lane's product register loads only in the cycle after an operand load of a valid beat | proved unbounded on a lane with the reduction stage (k-induction, smtbmc with z3) |
+  | 12 | after a core reset of at least 32 cycles, the extra S4 load has the last-beat flag clear and the next first beat replaces the running score | proved unbounded (abc pdr, aigsmt z3) on the reset synchronizer, vector input, reduction and accumulator, for resets that begin once a scan has loaded the vector length register |
+  | 1, 24 | every bank takes its candidates in increasing index order within a scan, and no SRAM compare is decided by the index tie-break | assertion bound into the bench over its twelve runs (36,401 takes, 24,881 score ties), not proved |
+
+  `make mutant-standin-fault` shows each failing on a defect: a drain order that never empties, a product loaded
+  with its operands, a reset of 2 cycles, and a queue that sends its youngest candidate first. The stand-in does
+  not compare any mutant with the design. It does not cover the first reset after power-up, where survivor 12's
+  fact holds only if the vector length register does not power up as zero (the specification, Verification, says
+  the same), nor any state that the bench does not reach for survivors 1 and 24. Survivor 12's proof also assumes
+  a scan of 2 to 64 beats a vector, which rests on the command unit's descriptor check without a proof.
+- The last setup miss of run r14 (-1.5 ps at SS, `vec_valid` to the stream's count gate) is closed by a stage of
+  three named clock-cell swaps (`flow/eco_gate_clocks.tcl`), which fails if the layout that the flow builds does
+  not hold those cells. The cause is in the tree stage: a move that advances a tree buffer for late port registers
+  also advances the clock gates behind it, and the stage does not yet check their enables' setup.
+- The incremental detailed route of the ECO stages cannot be judged by the router's own count on this layout:
+  one pass over an unchanged routed database reports 1,523 M1 and M2 spacing violations that sign-off's DRC and
+  routing checks do not find (run r13). Fixes that change wires therefore go into the flow ahead of routing.
+- The port-register bound is met with 3.5 ps to spare in capture mode at SS. The tree stage's global routes read
+  far loads of long clock nets early (`make clock-probe`, `runs/clock_probe_r13.txt`), and the long level-2 nets
+  themselves are not split.
+- The layout picture draws M2 to M4 as one routing density, and only M5 to M7 wire by wire.
 
 ## RTL freeze
 
@@ -36,63 +148,13 @@ runs r09 to r16):
 | starting utilization | 54.03% by the outline, 53.89% measured on the floorplan after the scan swap and the taps |
 | final utilization | 57.02% (cells, taps and macros over the core, runs r14 and r16) |
 
-The locked limits do not yet carry this outline as a goal on `die_area_um2`.
-
-## Targets
-
-Figures come from run r16 at commit 378c411 (the same layout and figures as run r14 at 0612281) unless the run
-column says otherwise. Timing is signoff's, on
-extracted wires. The SRAM views are typical only, so paths and power that touch the macros are estimates.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| core clock, setup | 941 ps at SS, 5% OCV, 28 ps uncertainty | +7.3 ps (func and capture, bank 1's heap root to the filter's push), +133.3 ps (shift) | r16 |
-| core clock, hold | met at FF, 8 ps uncertainty | +5.8 ps at FF, +14.3 ps at TT, +18.9 ps at SS, every mode | r16 |
-| ring clock | 5.0 ns, asynchronous to the core clock | met | r16 |
-| clock-pin slew | at most 60 ps at TT | 24.4 ps | r16 |
-| port registers | within 5% of the period (47.05 ps) of the mean | 43.5 ps in capture at SS, 33.4 ps in func | r16 |
-| clock tree | | latency 357.4 ps at SS, skew 96.6 ps | r16 |
-| signal slew, capacitance | Liberty's limits | no pin over | r16 |
-| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles at 32 lanes) | r16 bench |
-| last beat to filter decision | at most 8 cycles | 6 cycles, RTL assertion held | every bench run |
-| cells | at most 96,000 (48,000 planned) | 59,600 synthesized, 55,483 logic cells, 66,738 in the final layout | r16 |
-| SLVT share | at most 25% of cells | 0.86% | r16 |
-| static IR drop | at most 2% per rail | 0.47% (3.30 mV) on VDD, 0.38% on VSS | r16 |
-| DRC and routing | clean | 0 router and 0 DRC violations, LVS passed | r16 |
-| power at full rate | | 35.8 mW, of which 23.2 mW SRAM estimate | r16 |
-| idle power | at most 15% of full-rate standard-cell power | 9.7% (1.80 of 18.56 mW, typical corner) | r16 |
-| one beat in four | at most 40% of full-rate standard-cell power | 32.9% (6.11 of 18.56 mW) | r16 |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | r16 |
-| mutants | 85% of all, 70% of control | 83.3% (open), 85.0% | r16 |
-
-Power by unit for the three runs is in `runs/power_by_unit_workload.txt`, `runs/power_by_unit_quarter.txt` and
-`runs/power_by_unit_idle.txt`.
-
-## Open items
-
-- Mutants: 25 of the 30 drawn mutants are caught (83.3%), the same draw and survivors in four runs with signoff
-  1.6d. None of the five survivors can change a port from a reachable state (the reasons are in
-  `signoff/pending`), and the check counts them because its equivalence proof cannot decide them on the whole
-  design: it stops at its bound of 8 time frames for three of them, and for the other two it starts from zeros
-  with every input, the reset included, left free and the instances cut out.
-- The last setup miss of run r14 (-1.5 ps at SS, `vec_valid` to the stream's count gate) is closed by a stage of
-  three named clock-cell swaps (`flow/eco_gate_clocks.tcl`), which fails if the layout that the flow builds does
-  not hold those cells; the clean run r16 built them again and the stage applied. The cause is in the tree stage: a move that advances a tree buffer for late port
-  registers also advances the clock gates behind it, and the stage does not yet check their enables' setup.
-- The incremental detailed route of the ECO stages cannot be judged by the router's own count on this layout:
-  one pass over an unchanged routed database reports 1,523 M1 and M2 spacing violations that sign-off's DRC and
-  routing checks do not find (run r13). The hold stage after the swaps therefore inserts no buffer: an endpoint
-  under 0 ps of hold in the flow's view stops the run with its name and slacks, and fixes that change wires go
-  into the flow ahead of routing.
-- The port-register bound is met with 3.5 ps to spare in capture mode at SS; the tree stage's global routes read
-  far loads of long clock nets early (`make clock-probe`, `runs/clock_probe_r13.txt`), and the long level-2 nets
-  themselves are not split.
-- The locked limits do not yet carry the outline as a goal on `die_area_um2` (30,456 um2).
+The locked limits carry this outline as a goal on `die_area_um2`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off. The flow also needs OpenROAD with ORFS
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of ORFS.
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout (with NumPy in its Python, for the
+layout picture), with the ASAP7 platform of ORFS. The mutant stand-in needs SBY with Yosys's ABC and Z3.
 
 ## Test and rebuild
 
@@ -109,14 +171,14 @@ The tree stage ends with a global route on which the port registers are brought 
 stage swaps the clock buffers of port registers still more than 44 ps out, then threshold voltages for hold, slew
 and setup; a second ECO stage (`flow/eco_buffers.tcl`) stops the run, naming each endpoint and its slacks, where
 the swaps leave hold under 0 ps in the flow's view, since the hold buffers' incremental route did not converge in
-run r12 and was stopped in run r14; a third swaps the named clock cells of `flow/eco_gate_clocks.tcl`. `make clock-probe` compares the tree
-stage's global-route clock latencies with the extracted ones. `make checks`
-runs the project's own measurements: scan shift through every chain of the final netlist, the
-four-state reset simulation of the RTL, the synthesized and the final netlists, utilization at the start and the
-end, SLVT share, the three power ratios with the power of each unit on the final netlist with its parasitics,
-clock latency and skew at each corner and mode, and the comparison of the Liberty models with flat timing.
+run r12 and was stopped in run r14; a third swaps the named clock cells of `flow/eco_gate_clocks.tcl`.
+`make clock-probe` compares the tree stage's global-route clock latencies with the extracted ones. `make checks`
+runs the project's own measurements: scan shift through every chain of the final netlist, the four-state reset
+simulation of the RTL, the synthesized and the final netlists, utilization at the start and the end, SLVT share,
+the three power ratios with the power of each unit on the final netlist with its parasitics, clock latency and skew
+at each corner and mode, the comparison of the setup and hold models with flat timing, and the mutant stand-in.
 `make checks-faults` shows each of them failing on a bad input. The SDC sets no clock-path slew limit, so no own
 check covers it, and signoff's clock-pin slew check stands. `make views` writes the hand-off views (GDS, LEF,
 netlist, SPEF at each corner, a setup and a hold Liberty model at SS and FF, an SDC for each mode) into
-`build/views`, and
-`make ir-place` estimates the static drop on the placed design.
+`build/views`, `make picture` draws `runs/layout.png` from the final GDS, and `make ir-place` estimates the static
+drop on the placed design.
