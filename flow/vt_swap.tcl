@@ -60,12 +60,12 @@ proc swap_slew_drivers {} {
   puts "vt swap: $swapped of [dict size $drivers] slew drivers made faster"
 }
 
-# every cell on the failing setup paths, worst path first, for up to the given number of passes
-proc swap_setup_paths {passes} {
+# every cell on the setup paths under the margin, worst path first, for up to the given number of passes
+proc swap_setup_paths {margin passes} {
   set swapped 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set cells {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
@@ -80,7 +80,7 @@ proc swap_setup_paths {passes} {
     incr swapped $changed
     if {!$changed} break
   }
-  puts "vt swap: $swapped cells on failing setup paths made faster"
+  puts "vt swap: $swapped cells on setup paths under $margin ps made faster"
 }
 
 # the next slower flavour of a cell: SLVT to LVT, LVT to RVT
@@ -195,4 +195,66 @@ proc swap_port_clocks {limit passes} {
     if {!$out} break
   }
   puts "vt swap: $swapped clock buffers swapped for port registers"
+}
+
+# clock gates whose enable keeps less than the margin of setup are clocked later, where a slower flavour of
+# the tree buffer that clocks them is allowed: that buffer must drive clock gates alone, and every buffer behind
+# each of those gates gets a faster flavour, so that the registers behind the gates keep about their arrival
+# while each gate's clock pin, and with it the end of its enable path, comes later
+proc swap_gate_clocks {margin} {
+  set drivers [dict create]
+  foreach gate [get_cells -hierarchical *] {
+    if {![string match ICG* [get_property $gate ref_name]]} continue
+    set enable [get_pins -quiet [get_full_name $gate]/ENA]
+    if {![llength $enable]} continue
+    set slack [get_property $enable slack_max]
+    if {$slack eq "" || $slack >= $margin} continue
+    set clock_net [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]]
+    set driver [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+    puts [format "vt swap: gate %s keeps %.1f ps of enable setup, clocked by %s" [get_full_name $gate] $slack \
+      [get_full_name $driver]]
+    dict set drivers [get_full_name $driver] 1
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set driver [get_cells $name]
+    set slower [slower_cell $driver]
+    if {![string match BUF* [get_property $driver ref_name]] || $slower eq ""} {
+      puts "vt swap: $name has no slower flavour"
+      continue
+    }
+    set behind {}
+    set usable 1
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+      set gate [get_cells -of_objects $load]
+      if {![string match ICG* [get_property $gate ref_name]]} {
+        puts "vt swap: $name also clocks [get_full_name $gate], left as it is"
+        set usable 0
+        break
+      }
+      foreach inner [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+          -filter "direction == input"] {
+        set buffer [get_cells -of_objects $inner]
+        set faster [faster_cell $buffer]
+        if {![string match BUF* [get_property $buffer ref_name]] || $faster eq ""} {
+          puts "vt swap: [get_full_name $gate] drives [get_full_name $buffer], which has no faster flavour; $name left as it is"
+          set usable 0
+          break
+        }
+        lappend behind [list $buffer $faster]
+      }
+      if {!$usable} break
+    }
+    if {!$usable} continue
+    replace_cell $driver $slower
+    dict set ::vt_swaps [[sta::sta_to_db_inst $driver] getName] $slower
+    foreach entry $behind {
+      lassign $entry buffer faster
+      replace_cell $buffer $faster
+      dict set ::vt_swaps [[sta::sta_to_db_inst $buffer] getName] $faster
+    }
+    puts "vt swap: clock buffer $name to $slower, [llength $behind] buffers behind its gates made faster"
+    incr swapped
+  }
+  puts "vt swap: $swapped clock buffers of gates under $margin ps of enable setup made slower"
 }
