@@ -237,7 +237,8 @@ Release 1.1: SRAM clock gates and the tree
 The clocking change of release 1.1 (SRAM clock gates, the gate for all lanes, balancing delays behind the gates
 and the tree stage's enable check) was reviewed from the requirements, the specification and the change by
 working cases through it, in the same way as the plan. D1 to D5 came from a reading of the plan before the
-change, and D6 to D10 from that review. The status column gives the runs that have passed.
+change, and D6 to D10 from that review. D11 came from run r19. The status column gives the runs that have
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,7 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
      - The lead is taken at the macro's clock pin, behind the gate, and the gate is clocked earlier by its own
        delay and that of the buffer at the pin.
      - hold at FF and setup at SS at sign-off; the tree stage prints each macro pin's arrival against the goal
-     - tree stage of run r18: the five macro pins at 300.4 to 316.4 ps against a goal of 305.6 ps at SS, and at 374.3 ps of mean latency in the flow's tree; sign-off of run r18 read hold met at every corner (+0.4 ps worst) and no setup miss on an SRAM path
+     - tree stage of run r18: the five macro pins at 300.4 to 316.4 ps against a goal of 305.6 ps at SS; tree stage of runs r19 and r20: 314.4 to 330.7 ps against 314.3 ps; sign-off of run r20: hold met at every corner (+5.6 ps worst, at an input port) and setup met on every path (+7.8 ps worst)
    * - D3
      - ``tkf_clock_gate`` is ``ICGx1``: about 314 ps of rise transition at SS and 202 ps at TT into a macro
        clock pin, against 60 ps at TT. An ``ICGx4`` at the pin gives 38 to 46 ps at TT but 58 to 71 ps at SS.
@@ -280,7 +281,7 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
      - The SRAM gates are ``ICGx4``, and the tree stage puts a tree buffer at each macro clock pin behind the
        gate, so that the gate drives one buffer input.
      - sign-off's clock-pin slew check; the tree stage's slew report
-     - run r18 on the global routes: every register and gate clock pin at most 38.4 ps at SS, none over 60 ps, with the gate at 163 to 186 ps in a trial without the buffer beside it; sign-off of run r18: clock-pin slew 24.7 ps at TT, clocks check passed
+     - run r18 on the global routes: every register and gate clock pin at most 38.4 ps at SS, none over 60 ps, with the gate at 163 to 186 ps in a trial without the buffer beside it; sign-off of run r18: clock-pin slew 24.7 ps at TT, clocks check passed; run r20: 25.9 ps, clocks check passed
    * - D4
      - At 32 lanes the query macro reads in every cycle of an open scan (its read enable is the registered
        ``vec_ready``), which is 2.86 mW at idle on the typical model, and the five macros leak 0.64 mW, so the
@@ -300,7 +301,7 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
        free-running tree (``flow/sram_clocks.tcl``).
      - ``make check-sram-clocks`` and ``make check-sram-clocks-fault`` (one macro hung on the net ahead of its
        gate); the netlists compared with the RTL at sign-off
-     - the check passed in run r18's tree stage and on the flow's tree (trials of r18), where ``make check-sram-clocks-fault`` failed as it must: bank 0's macro hung on the net ahead of its gate
+     - the check passed in the tree stages of runs r18 and r19 and on the flow's tree (trials of r18), where ``make check-sram-clocks-fault`` failed as it must: bank 0's macro hung on the net ahead of its gate; sign-off of run r20 compared the netlists with the RTL (``equiv``, ``rtl``, passed)
    * - D6
      - The first tree-stage script of the change stops on a Tcl error in the SRAM latency loop, and the enable
        check reads a margin that no setting defines, so the tree stage could not finish, while CI, which stops
@@ -319,7 +320,7 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
        the goal, a buffer beside the gate takes the wire from the tree, the rest of the lead is added behind the
        gate, and the stage fails if a macro pin is more than one step later than its goal.
      - the tree stage's SRAM line; hold at FF at sign-off
-     - tree stage of run r18: every macro pin within 11 ps of its goal
+     - tree stage of run r18: every macro pin within 11 ps of its goal; runs r19 and r20: within 16.4 ps, one step being 20 ps; hold at FF met at sign-off of run r20
    * - D8
      - The enable check of the port-register moves read only the gates behind the moved pin, while removing a
        delay buffer hands all of its loads on (25 of 46 delay buffers of release 1.0 had gates behind two or more
@@ -330,7 +331,7 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
      - Gates behind every load that a move hands on are checked, each gate's advance is summed over the pass, and
        the stage prints the worst enable slack after the moves.
      - the tree stage's log; gating checks at sign-off in every mode and corner
-     - run r18's tree stage refused every move that would have cut a gate's enable setup below 10 ps and made none; the moves of delay buffers behind gates, judged before repair at 10 ps, left the landing gates at -40.5 ps on the global routes, so that margin is 50 ps (-23.0 ps); sign-off of run r18, at the 10 ps margin, missed setup by 9.4 ps at those enables
+     - run r18's tree stage refused every move that would have cut a gate's enable setup below 10 ps and made none; the moves of delay buffers behind gates, judged before repair at 10 ps, left the landing gates at -40.5 ps on the global routes, so that margin is 50 ps (-23.0 ps); sign-off of run r18, at the 10 ps margin, missed setup by 9.4 ps at those enables; run r19, at 50 ps, by 2.3 ps (D11); run r20: every gating check met
    * - D9
      - Documents still named the removed clock-gate ECO stage and gave the SRAM gate's delay as 25 ps.
      - low
@@ -345,3 +346,14 @@ change, and D6 to D10 from that review. The status column gives the runs that ha
      - The setting was removed.
      - none needed
      - closed (no such setting in the flow)
+   * - D11
+     - Moving the tree builder's delay buffers behind the landing gates clocks those gates earlier, and their
+       enables come from ``vec_valid`` through cells that are already SLVT. The ECO stage swapped only cells of
+       paths under 0 ps in its own view, which read these enables 3.4 to 6.4 ps above sign-off, so run r19 (the
+       flow of c0d517b from an empty build) missed setup by 2.3 ps at four landing gates in func and capture at SS.
+     - high
+     - The ECO stage swaps the cells of setup paths under 20 ps, and clocks later each gate whose enable keeps
+       less than 20 ps, by a slower flavour of the tree buffer ahead of it with faster flavours behind it.
+     - setup at SS at sign-off
+     - passed: run r20, setup +7.8 ps at SS; the gate clock swaps cost about 1 ps of hold at ``s1_valid`` at FF
+       (+5.6 ps, against +6.7 ps with a 10 ps margin), which shares ``vec_valid``'s input buffer

@@ -3,9 +3,12 @@ Levanzo-TKF integration notes
 
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
-*Levanzo-TKF specification*. Release 1.0 is commit 7cb8047, and its views come from run r17, one clean
-``make signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
-another run; runs r16 and r17 rebuilt the same layout with the same figures.
+*Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r20, and the views in
+``views/`` come from run r20. Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
+signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
+another run; runs r16 and r17 rebuilt the same layout with the same figures. Release 1.1 keeps the ports, pins,
+outline and budgets of release 1.0, so the top's floorplan and constraints stay as they are; its clock latency,
+models and power differ, as the lines that name run r20 say.
 
 Views
 -----
@@ -64,9 +67,9 @@ corner:
      - ``levanzo_tkf_ff_hold.lib``
 
 ``make views-compare`` times each pair against flat timing of the netlist and SPEF that it was written from and
-holds every figure to 5 ps, early clock-to-output included. In run r17 the inputs' setup and hold arcs
-agreed to 0.1 ps and the clock-to-output arcs, late and early, to 0.9 ps at both corners. Read alone, the setup
-model gives early clock-to-output figures up to 96.8 ps (SS) and 55.1 ps (FF) later than the block's, which is
+holds every figure to 5 ps, early clock-to-output included. In run r20 the inputs' setup and hold arcs
+agreed to 0.0 ps and the clock-to-output arcs, late and early, to 0.7 ps at both corners (run r17: 0.1 and
+0.9 ps). In run r17, read alone, the setup model gave early clock-to-output figures up to 96.8 ps (SS) and 55.1 ps (FF) later than the block's, which is
 optimistic for hold at the top. The output buffers stand next to their pins, so the models' arcs hold the wires to
 the pins (in run r11, before they were moved there, ``res_data`` read 11.8 ps early at SS).
 
@@ -152,12 +155,16 @@ by the block's mean insertion delay (sign-off, run r14):
      - SS
      - TT
      - FF
-   * - mean arrival at the registers
+   * - mean arrival at the registers, release 1.0 (run r17)
      - 357.4 ps
      - 266.7 ps
      - 217.0 ps
+   * - mean arrival at the registers, release 1.1 (run r20)
+     - 368.5 ps
+     - 274.2 ps
+     - 223.2 ps
 
-The arrivals at the registers spread over 96.6 ps at SS. The SRAM clock pins are clocked 60 ps ahead of the
+The arrivals at the registers spread over 96.6 ps at SS in release 1.0 and 70.5 ps in release 1.1. The SRAM clock pins are clocked 60 ps ahead of the
 registers' mean at SS, so that the inputs of the macros meet their hold time without buffers. The port budgets
 count from a register at the mean, so a top that times the block flat sees the margins of the block's own
 sign-off. The registers on port paths lie within 47.05 ps of the mean: up to 33.4 ps in the functional mode and
@@ -244,10 +251,15 @@ pins (100% in every run). Sign-off's own power run of the whole workload, includ
      - 14.94 mW
      - 9.7%
 
-Release 1.1, which is not yet released, clocks each SRAM only in a cycle with an access. On its trial layouts
-(run r18) the SRAM estimate at idle falls from 14.94 to about 3.50 mW (2.86 mW for the query macro, which reads in
-every cycle of an open scan, and 0.64 mW of leakage), and the standard cells stay at about 1.8 mW at idle and
-18.5 mW at full rate. A chip idle budget built on release 1.0's 16.7 mW for the block can then take about 5.3 mW.
+Release 1.1 clocks each SRAM only in a cycle with an access. In run r20 the SRAM estimate at idle falls from
+14.94 to 3.50 mW (2.86 mW for the query macro, which reads in every cycle of an open scan, and 0.64 mW of leakage;
+the bank macros see no clock edge), and the standard cells draw 1.77 mW at idle, 6.09 mW at one beat in four and
+18.54 mW at full rate (typical corner, extracted wires). The block then draws about 5.27 mW at idle against
+16.74 mW in release 1.0, and a chip idle budget can take 5.3 mW for each copy. At full rate the SRAM estimate is
+5.60 mW, 24.14 mW for the block with its standard cells, and at one beat in four 4.03 mW (10.12 mW). The SRAM
+figures are estimates from typical-only models. Release 1.1's clock insertion is 368.5 ps at SS (release 1.0:
+357.4 ps), and its models carry that latency in their insertion arcs, so a top balanced to release 1.0's views
+must be balanced again to release 1.1's.
 
 Test
 ----

@@ -725,6 +725,12 @@ measured breakdown (``runs/clock_power_idle_r17.txt``, the idle run of run r17),
      - 14.9 mW
      - 2.86 + 0.64 = 3.50 mW, against 3.6 mW
 
+Run r20 measured 1.77 mW of standard cells at idle (``runs/clock_power_idle_r20.txt``): the trunk 0.89 mW, of
+which 0.18 mW in the tree builder's delay buffers kept ahead of gates for their enables' setup, the ungated leaves
+0.46 mW, the SRAM branches 0.06 mW, the gates, dummy loads and ring clock 0.12 mW, and the rest 0.23 mW. The
+ungated leaves exceed their budget because the tree stage puts delay buffers ahead of early port registers on the
+free-running net, and these switch in every cycle (Clock tree). The SRAMs drew 3.50 mW, within their budget.
+
 The budget falls short of 1.2 mW by about 0.23 mW, which is the part of the trunk that serves the lanes' 64 gates.
 A gate for all lanes ahead of the lanes' own (enabled by a beat in S1 or S2) stops that part at idle, but the tree
 builder then balances every register with the lanes' deeper branch, and the mean latency rose by 80 to 92 ps at
@@ -926,16 +932,22 @@ the global routes and by the idle power run on the global-routed netlist with it
      - 365.0 ps
      - -23.0 ps
      - 2.01 mW
-   * - ``BUFx12``, delay buffers behind the gates at a 50 ps margin, small free-running leaves whole
+   * - ``BUFx12``, delay buffers behind the gates at a 50 ps margin, small free-running leaves whole (run r19)
      - 374.3 ps
      - -13.0 ps
      - 1.79 mW
+   * - the same, with ``BUFx2`` in place of ``BUFx12`` as the delay buffers ahead of early port registers
+     - 374.3 ps
+     - -22.8 ps
+     - 1.64 mW (one beat in four 5.95 mW)
 
-The last row is the flow's tree. Moving the delay buffers behind the gates takes 0.13 mW off the trunk, but the
-ungated leaves then draw 0.17 mW more, because the tree stage adds delay buffers ahead of more early port
-registers on the free-running net (49 against 20), and these switch in every cycle. The SLVT tree and the stronger
-trunk cost more power than they save in latency, and the gate for all lanes adds a level that every register is
-balanced to.
+The next to last row is the flow's tree, and run r19 built it. The last row was tried on run r19's placement while
+that run was routing, and is not in this release: the smaller delay buffers take 0.15 mW off the ungated leaves at
+idle, but the setup after the global-route repair is 9.8 ps worse, and the tree has not been routed. Moving the
+delay buffers behind the gates takes 0.13 mW off the trunk, but the ungated leaves then draw 0.17 mW more, because
+the tree stage adds delay buffers ahead of more early port registers on the free-running net (49 against 20), and
+these switch in every cycle. The SLVT tree and the stronger trunk cost more power than they save in latency, and the
+gate for all lanes adds a level that every register is balanced to.
 
 The tree builder places a leaf buffer where the rows have room, and next to a bank SRAM that can be the far side
 of the macro from its registers. After the tree is built, every buffer that drives only registers and gates is
@@ -1040,6 +1052,20 @@ with both corners in one session. Its hold figures on the global routes read abo
 extracted wires and about 6 ps below sign-off (run r12: -13.7, -11.7 and -7.2 ps on one path), so 15 ps leaves
 room for that and for the detailed routes. Setup on the global routes reads up to 25 ps below the routed
 figures, and the ECO stage swaps threshold voltages on the extracted wires for the last setup and hold misses.
+
+The ECO stage (``flow/eco.tcl``, ``flow/vt_swap.tcl``) keeps every cell's footprint and pins, so no wire changes.
+After the port-register clock swaps and the hold swaps, it gives a faster flavour to every cell of the setup paths
+under ``ECO_SETUP_MARGIN`` (20 ps) in its own view, and then clocks later each clock gate whose enable still keeps
+less than that margin. The tree buffer ahead of such a gate gets a slower flavour, and every buffer behind the gates
+that it clocks gets a faster one, so that the registers behind them keep about their arrival. This is done only
+where that tree buffer clocks nothing but gates and every buffer behind them has a faster flavour. The margin is 20
+ps because the ECO's view read setup 5.5 ps above sign-off in run r18 and 3.4 to 6.4 ps above it on run r19's
+layout, each time at the landing gates' enables, and the release keeps release 1.0's +7.3 ps. These enables come
+from ``vec_valid`` through cells that are already SLVT, and the tree stage clocks the gates early when it moves
+their delay buffers behind them. On run r19's layout a margin of 0 ps (run r19) read -2.3 ps at sign-off, a margin
+of 10 ps -1.9 ps, the gate clock swaps at 10 ps +3.8 ps, and both at 20 ps +7.8 ps (run r20). The input buffer of
+``vec_valid`` also drives ``s1_valid``, whose hold at FF is the block's worst (+5.6 ps in run r20, +6.7 ps at 10
+ps), since both are timed against the registers' mean arrival.
 
 The resizer uses one hold buffer for the whole design, the buffer with the most delay per area (``HB4xp67``,
 about 43 ps at FF and 108 ps at SS), and inserts it only where the setup slack covers its slow delay plus the
@@ -1171,7 +1197,7 @@ Measured results
      - Source
    * - bench runs
      - all twelve pass at 32 lanes, on the RTL and on the final netlist
-     - sign-off bench and gate-level simulation, runs r14, r16 and r17
+     - sign-off bench and gate-level simulation, runs r14, r16, r17 and r20
    * - stream efficiency
      - 1.00 (4,800 beats in 4,800 cycles), at least 0.99 required
      - bench run ``workload`` at 32 lanes
@@ -1187,10 +1213,11 @@ Measured results
    * - mutants
      - 26 of 30 caught (86.7%) on the RTL of 56549e0, 25 of 30 (83.3%) on the RTL of 5b365d1, whose gate
        change gives another draw, and 25 of 30 (83.3%) on the RTL of d484124; 17 of 20 in control logic (85%)
-     - sign-off mutant check at 32 lanes, runs r11, r13, r14, r16 and r17, and on d484124
+     - sign-off mutant check at 32 lanes, runs r11, r13, r14, r16 and r17, and on d484124 (runs r18 to r20)
    * - cells and registers
-     - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,738 in the final layout
-     - runs r14, r16 and r17
+     - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,738 in the final layout (release 1.1:
+       59,605 synthesized and 66,382 in the final layout)
+     - runs r14, r16 and r17; run r20
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database of run r08 (16 lanes)
@@ -1198,21 +1225,23 @@ Measured results
      - 107
      - placed database
    * - setup and hold, routed
-     - +7.3 ps setup at SS, +5.8 ps hold at FF, every mode
-     - sign-off, runs r14, r16 and r17
+     - +7.3 ps setup at SS, +5.8 ps hold at FF, every mode (release 1.1: +7.8 ps and +5.6 ps)
+     - sign-off, runs r14, r16 and r17; run r20
    * - clock tree
      - 357.4 ps latency at SS, 96.6 ps skew, clock-pin slew 24.4 ps at TT, port registers up to 33.4 ps from
-       the mean in func and 43.5 ps in capture against 47.05 ps
-     - sign-off, runs r14, r16 and r17
+       the mean in func and 43.5 ps in capture against 47.05 ps (release 1.1: 368.5 ps, 70.5 ps, 25.9 ps, 28.0
+       and 34.9 ps)
+     - sign-off, runs r14, r16 and r17; run r20
    * - static IR drop
-     - 0.47% on VDD and 0.38% on VSS, at most 2% allowed
-     - sign-off, runs r14, r16 and r17
+     - 0.47% on VDD and 0.38% on VSS, at most 2% allowed (release 1.1: 0.43% on VDD)
+     - sign-off, runs r14, r16 and r17; run r20
    * - SLVT share
-     - 0.86%, at most 25% allowed
-     - final database, runs r14, r16 and r17
+     - 0.86%, at most 25% allowed (release 1.1: 0.88%)
+     - final database, runs r14, r16 and r17; run r20
    * - idle and one beat in four
-     - 9.7% and 32.9% of the full-rate standard-cell power (1.80 and 6.11 of 18.56 mW)
-     - power runs on the final netlist, runs r14, r16 and r17
+     - 9.7% and 32.9% of the full-rate standard-cell power (1.80 and 6.11 of 18.56 mW); release 1.1: 9.5% and
+       32.8% (1.77 and 6.09 of 18.54 mW), SRAM estimate at idle 3.50 mW
+     - power runs on the final netlist, runs r14, r16 and r17; run r20
 
 Two branches are not reached: the bypass of the reset synchronizers, which only ``test_mode`` selects and the
 scan shift simulation covers, and the cycle in which the command unit would find the result unit busy when a scan

@@ -17,14 +17,15 @@ clock-power:
 		$(CLOCK_POWER_SPEF) $(CLOCK_POWER_TRACE) $(CLOCK_POWER_UNITS) $(CLOCK_POWER_RESULT)
 
 # an SRAM pin buffer renamed in a copy of the netlist can't be classified, and a units' report with its clock
-# tree 0.05 mW high doesn't match the parts
+# tree 0.05 mW high doesn't match the parts. the buffer's name may stand behind its module's path, escaped and
+# followed by two spaces
 clock-power-fault:
 	@mkdir -p $(CLOCK_POWER_FAULT)
-	sed '0,/ sram_pin_buffer[0-9]* (/s// renamed_clock_buffer (/' $(CLOCK_POWER_NETLIST) > $(CLOCK_POWER_FAULT)/renamed.v
-	grep -q " renamed_clock_buffer (" $(CLOCK_POWER_FAULT)/renamed.v
+	sed '0,/\([ /]\)sram_pin_buffer[0-9]*\( *\)(/s//\1renamed_clock_buffer\2(/' $(CLOCK_POWER_NETLIST) > $(CLOCK_POWER_FAULT)/renamed.v
+	grep -q "[ /]renamed_clock_buffer *(" $(CLOCK_POWER_FAULT)/renamed.v
 	! THREADS=$(CHECK_THREADS) scripts/clock_power.sh $(CLOCK_POWER_FAULT)/renamed.v $(CLOCK_POWER_SPEF) \
 		$(CLOCK_POWER_TRACE) $(CLOCK_POWER_UNITS) $(CLOCK_POWER_FAULT)/renamed.txt > $(CLOCK_POWER_FAULT)/renamed.out 2>&1
-	grep "^FAIL clock power: renamed_clock_buffer .* no tree step gives" $(CLOCK_POWER_FAULT)/renamed.out
+	grep "^FAIL clock power: [^ ]*renamed_clock_buffer .* no tree step gives" $(CLOCK_POWER_FAULT)/renamed.out
 	awk '/^clock tree / { $$7 = sprintf("%.4f", $$7 + 0.05) } { print }' $(CLOCK_POWER_UNITS) \
 		> $(CLOCK_POWER_FAULT)/power_by_unit_idle.txt
 	! cmp -s $(CLOCK_POWER_UNITS) $(CLOCK_POWER_FAULT)/power_by_unit_idle.txt

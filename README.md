@@ -7,13 +7,16 @@ lanes, about 60,000 cells and five SRAM macros.
 
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
-Release 1.0 is commit 7cb8047, checked by run r17 (`runs/r17_release.rst`) with the verdict SIGNOFF OPEN
-and the mutant draw as its only open item. The block is therefore not signed off. `signoff/pending` lists that item
-as a `tool:` row, and `make mutant-standin` stands in for it, as described under Release 1.0 below.
+Release 1.1 is the commit that adds `runs/r20_release_1_1.rst`, the record of run r20. It is a power-recovery
+release of the same block. Run r20 reads SIGNOFF OPEN, with the mutant draw as its only open item, so the block
+is not signed off. Run r20 is `make signoff` of this release's flow on run r19's build, which was made
+from an empty build; a run of the release commit from an empty build has not been made. Four targets of the
+release are missed and listed in `signoff/pending` (Release 1.1, Open below).
 
-Release 1.1, a power-recovery release of the same block, is in progress on this branch and is not released: its
-RTL change (SRAM clock gates, commit d484124) and its tree stage are in, and its first whole run (r18) is
-described under Release 1.1 below.
+Release 1.0 is commit 7cb8047, checked by run r17 (`runs/r17_release.rst`) with the verdict SIGNOFF OPEN and the
+mutant draw as its only open item. That design stays buildable from its commit.
+
+The picture is run r20's GDS.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
@@ -45,45 +48,57 @@ The changes:
 - The trunk stays `BUFx12` every 100 um. The trials of run r18 (its record and the specification, Clock tree)
   weighed an SLVT tree, a `BUFx16f` trunk every 50 um, a buffer beside the clock pin and a gate for all lanes
   against it.
+- The ECO stage swaps the cells of setup paths under 20 ps of its own view to a faster flavour, and clocks later
+  each clock gate whose enable keeps less than 20 ps: the tree buffer ahead of it gets a slower flavour and the
+  buffers behind it faster ones (commit 10bdd36). Run r19, the flow before it, missed setup by 2.3 ps at the
+  landing gates' enables; run r20 reads +7.8 ps (review finding D11).
 
-The review of this change is the second table of `doc/design_review.rst` (D1 to D10).
+The review of this change is the second table of `doc/design_review.rst` (D1 to D11).
 
 ### Targets
 
-| Figure | Release 1.0 (r17) | Release 1.1 target | Release 1.1 |
-|---|---|---|---|
-| idle standard-cell power | 1.80 mW | at most 1.2 mW | 1.79 mW estimated on the flow's tree, 1.68 mW on release 1.0's tree with the SRAM gates (trials of r18); open |
-| SRAM estimate at idle | 14.9 mW | at most 3.6 mW | 3.50 mW estimated (2.86 mW for the query macro, clocked in each cycle of an open scan, and 0.64 mW of leakage; the banks see no edge) |
-| full-rate standard-cell power | 18.56 mW | at most 18.56 mW | 18.54 mW estimated |
-| one beat in four, standard cells | 6.11 mW | at most 6.11 mW | 6.11 mW estimated |
-| clock insertion at SS | 357.4 ps | at most 300 ps | 357.6 ps at sign-off in run r18; 374.3 ps mean at the tree stage on the flow's tree against 390.7 ps for release 1.0; open |
-| clock skew at SS | 96.6 ps | at most 70 ps | 93.1 ps in run r18; the flow's tree not read at sign-off |
-| port registers from the mean | 43.5 ps | at most 37 ps | 42.9 ps in run r18; -33.2 to +34.5 ps on the flow's tree at the tree stage's global routes |
-| setup at SS / hold at FF | +7.3 / +5.8 ps | no worse | -9.4 / +0.4 ps in run r18; on the flow's tree -13.0 ps of setup after the global-route repair, against -24.6 ps for release 1.0 at the same point |
-| stages that name an instance | 1 | none | none |
+Release 1.1's figures come from run r20: timing from sign-off on extracted wires, power from the three power runs
+of `make checks` on the final netlist with extracted parasitics at the typical corner.
 
-The estimates come from the idle, one-beat-in-four and full-rate power runs on the global-routed netlist of the
-flow's tree with its estimated wires (trials of run r18, `runs/r18_release_1_1_trial.rst`), which read release
-1.0's own global-routed database at 1.82, 6.14 and 18.59 mW against 1.80, 6.11 and 18.56 mW at sign-off.
+| Figure | Release 1.0 (r17) | Release 1.1 target | Release 1.1 (r20) |
+|---|---|---|---|
+| idle standard-cell power | 1.80 mW | at most 1.2 mW | 1.77 mW, missed (pending) |
+| SRAM estimate at idle | 14.9 mW | at most 3.6 mW | 3.50 mW, met |
+| full-rate standard-cell power | 18.56 mW | at most 18.56 mW | 18.54 mW, met |
+| one beat in four, standard cells | 6.11 mW | at most 6.11 mW | 6.09 mW, met |
+| clock insertion at SS | 357.4 ps | at most 300 ps | 368.5 ps, missed (pending) |
+| clock skew at SS | 96.6 ps | at most 70 ps | 70.5 ps, missed by 0.5 ps (pending) |
+| port registers from the mean | 43.5 ps | at most 37 ps | 34.9 ps (capture at SS), met |
+| setup at SS / hold at FF | +7.3 / +5.8 ps | no worse | +7.8 ps, met / +5.6 ps, missed by 0.2 ps (pending) |
+| stages that name an instance | 1 | none | none, met |
+
+Every locked limit but the mutant draw is met, the outline goal included (30,456.1 um2 against 30,457). The other figures of run r20:
+setup +80.6 ps in shift, hold +8.8 ps at TT and +8.2 ps at SS, clock-pin slew 25.9 ps at TT, drop 0.43% (2.99 mV)
+on VDD, 490,991 um of wire, 25.44 mW in all at sign-off, 66,382 cells in the final layout, SLVT 0.88%, DRC and
+LVS clean. Power by unit is in `runs/power_by_unit_idle_r20.txt`, `runs/power_by_unit_quarter_r20.txt` and
+`runs/power_by_unit_workload_r20.txt`, and idle clock power by part of the tree in `runs/clock_power_idle_r20.txt`.
+The views in `views/` are run r20's, and `rebuilt` compared them. `make checks` passed in run r20, and `make
+checks-faults` on its build showed every own check failing on its bad input, the idle clock-power check once its
+fault's rename of an SRAM pin buffer had been corrected for the escaped name that the netlist gives it.
 
 ### Open
 
-- No release run has been made. Run r18 built commit ffaa4d7 from an empty build with a `BUFx16f` trunk and a
-  10 ps margin for the delay buffers moved behind gates, and read SIGNOFF FAIL: setup missed by 9.4 ps at the
-  landing gates' enables in func and capture at SS, and `rebuilt` failed on release 1.0's committed views. Every
-  other check passed; latency 357.6 ps, skew 93.1 ps, port registers 42.9 ps, hold +0.4 ps. The flow's tree since
-  then is `BUFx12` every 100 um with a 50 ps margin, judged at the tree stage and on the global routes only.
-- The idle standard-cell target (1.2 mW) and the insertion target (300 ps) are missed after three attempts each,
-  and stand in `signoff/pending` under `release-1.1-idle-power` and `release-1.1-clock-latency` with their best
-  figures and what limits them. The tree stage adds delay buffers ahead of early port registers on the
-  free-running net, and these switch in every cycle: on the flow's tree they cost 0.17 mW at idle.
-- Skew, the port-register bound, setup and hold of the flow's tree have not been read at sign-off. Run r18's
-  hold at FF (+0.4 ps) is 5.4 ps below release 1.0's.
-- The query macro reads in every cycle of an open scan (review finding D4), which is 2.86 mW of the 3.50 mW idle
-  SRAM estimate.
+- The release commit has not been run from an empty build. Run r19 ran commit c0d517b from one (SIGNOFF FAIL:
+  setup -2.3 ps at four landing gates, and `rebuilt` on release 1.0's views), and run r20 redid the ECO stage, the
+  final stage, the views and the sign-off of the release's flow on that build. Their stages up to the detailed
+  route are the same, and a scratch copy of the same change gave byte-identical results.
+- Four targets are missed after three attempts each, and stand in `signoff/pending` with their best figures and
+  what limits them: idle standard-cell power (`release-1.1-idle-power`), insertion (`release-1.1-clock-latency`),
+  skew (`release-1.1-clock-skew`) and hold at FF (`release-1.1-hold`). The free-running trunk and the delay
+  buffers ahead of early port registers on the free-running net set the idle figure. `vec_valid`'s input buffer
+  feeds both the worst setup path (the landing gates' enables) and the worst hold path (`s1_valid`).
+- Smaller delay buffers ahead of the early port registers read 1.64 mW at idle on run r19's placement, with setup
+  9.8 ps worse after the global-route repair. They are not in this release, and the tree has not been routed.
+- The query macro reads in every cycle of an open scan (review finding D4), which is most of the idle SRAM figure.
 - Mutants: the SRAM gates changed the draw. 25 of 30 are caught (83.3%, against 85%), and the control draw passes
-  (17 of 20). The survivors are 1, 11, 12, 16 and 25, the `tool:` row of `signoff/pending` says why none of them
-  can change a port, and `make mutant-standin` stands in for it:
+  (17 of 20). Runs r18, r19 and r20 drew the same mutants with the same survivors, 1, 11, 12, 16 and 25. The
+  `tool:` row of `signoff/pending` says why none of them can change a port, and `make mutant-standin` stands in for
+  it:
 
   | Survivors | Fact | How |
   |---|---|---|
@@ -97,6 +112,9 @@ flow's tree with its estimated wires (trials of run r18, `runs/r18_release_1_1_t
   in the cycle after a read that no beat took, which passes all twelve bench runs because the gated macro holds
   its row. The stand-in compares no mutant with the design, and it does not cover the first reset after power-up
   for survivor 12 nor any state that the bench does not reach for survivors 1, 16 and 25.
+- The wrapper assertion's `scan_en` half is never exercised by the bench, and the SRAM models' unknown read data
+  after an idle edge is no longer reached behind the gates.
+- The 50 ps margin for delay buffers moved behind gates, and the ECO stage's 20 ps, are read from one layout each.
 
 ## Release 1.0
 
@@ -159,6 +177,7 @@ and `runs/power_by_unit_idle.txt`.
 
 `make views` writes these into `build/views` from the final database. The LEF and the four Liberty models are also
 committed in `views/`, and the `rebuilt` check of every whole sign-off run compares the files just built with them.
+Since release 1.1 the committed files are run r20's; release 1.0's are those of commit 7cb8047.
 `doc/integration.rst` (Views) says how the top reads them.
 
 | View | Use |
