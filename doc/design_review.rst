@@ -273,7 +273,7 @@ passed.
      - The lead is taken at the macro's clock pin, behind the gate, and the gate is clocked earlier by its own
        delay and that of the buffer at the pin.
      - hold at FF and setup at SS at sign-off; the tree stage prints each macro pin's arrival against the goal
-     - tree stage of run r18: the five macro pins at 300.4 to 316.4 ps against a goal of 305.6 ps at SS; tree stage of runs r19 and r20: 314.4 to 330.7 ps against 314.3 ps; sign-off of run r20: hold met at every corner (+5.6 ps worst, at an input port) and setup met on every path (+7.8 ps worst)
+     - tree stage of run r18: the five macro pins at 300.4 to 316.4 ps against a goal of 305.6 ps at SS; tree stages of runs r19 to r21: 314.4 to 330.7 ps against 314.3 ps; sign-off of runs r20 and r21: hold met at every corner (+5.6 ps worst, at an input port) and setup met on every path (+7.8 ps worst)
    * - D3
      - ``tkf_clock_gate`` is ``ICGx1``: about 314 ps of rise transition at SS and 202 ps at TT into a macro
        clock pin, against 60 ps at TT. An ``ICGx4`` at the pin gives 38 to 46 ps at TT but 58 to 71 ps at SS.
@@ -281,7 +281,7 @@ passed.
      - The SRAM gates are ``ICGx4``, and the tree stage puts a tree buffer at each macro clock pin behind the
        gate, so that the gate drives one buffer input.
      - sign-off's clock-pin slew check; the tree stage's slew report
-     - run r18 on the global routes: every register and gate clock pin at most 38.4 ps at SS, none over 60 ps, with the gate at 163 to 186 ps in a trial without the buffer beside it; sign-off of run r18: clock-pin slew 24.7 ps at TT, clocks check passed; run r20: 25.9 ps, clocks check passed
+     - run r18 on the global routes: every register and gate clock pin at most 38.4 ps at SS, none over 60 ps, with the gate at 163 to 186 ps in a trial without the buffer beside it; sign-off of run r18: clock-pin slew 24.7 ps at TT, clocks check passed; runs r20 and r21: 25.9 ps, clocks check passed
    * - D4
      - At 32 lanes the query macro reads in every cycle of an open scan (its read enable is the registered
        ``vec_ready``), which is 2.86 mW at idle on the typical model, and the five macros leak 0.64 mW, so the
@@ -301,7 +301,7 @@ passed.
        free-running tree (``flow/sram_clocks.tcl``).
      - ``make check-sram-clocks`` and ``make check-sram-clocks-fault`` (one macro hung on the net ahead of its
        gate); the netlists compared with the RTL at sign-off
-     - the check passed in the tree stages of runs r18 and r19 and on the flow's tree (trials of r18), where ``make check-sram-clocks-fault`` failed as it must: bank 0's macro hung on the net ahead of its gate; sign-off of run r20 compared the netlists with the RTL (``equiv``, ``rtl``, passed)
+     - the check passed in the tree stages of runs r18, r19 and r21 and on the flow's tree (trials of r18), where ``make check-sram-clocks-fault`` failed as it must: bank 0's macro hung on the net ahead of its gate; sign-off of runs r20 and r21 compared the netlists with the RTL (``equiv``, ``rtl``, passed)
    * - D6
      - The first tree-stage script of the change stops on a Tcl error in the SRAM latency loop, and the enable
        check reads a margin that no setting defines, so the tree stage could not finish, while CI, which stops
@@ -309,7 +309,7 @@ passed.
      - high
      - Both corrected, ``GATE_ENABLE_MARGIN`` is set in the flow settings.
      - the tree stage from an empty build to the end
-     - passed: the tree stage of run r18 ran to the end from an empty build
+     - passed: the tree stages of runs r18, r19 and r21 ran to the end from an empty build
    * - D7
      - The SRAM clock lead is neither met nor enforced. The feeding net had only to arrive 60 ps ahead of the
        goal at its driver, and the wire, the gate's own buffer and the gate take 70 to 90 ps behind it, while the
@@ -320,7 +320,7 @@ passed.
        the goal, a buffer beside the gate takes the wire from the tree, the rest of the lead is added behind the
        gate, and the stage fails if a macro pin is more than one step later than its goal.
      - the tree stage's SRAM line; hold at FF at sign-off
-     - tree stage of run r18: every macro pin within 11 ps of its goal; runs r19 and r20: within 16.4 ps, one step being 20 ps; hold at FF met at sign-off of run r20
+     - tree stage of run r18: every macro pin within 11 ps of its goal; runs r19 to r21: within 16.4 ps, one step being 20 ps; hold at FF met at sign-off of runs r20 and r21
    * - D8
      - The enable check of the port-register moves read only the gates behind the moved pin, while removing a
        delay buffer hands all of its loads on (25 of 46 delay buffers of release 1.0 had gates behind two or more
@@ -331,7 +331,7 @@ passed.
      - Gates behind every load that a move hands on are checked, each gate's advance is summed over the pass, and
        the stage prints the worst enable slack after the moves.
      - the tree stage's log; gating checks at sign-off in every mode and corner
-     - run r18's tree stage refused every move that would have cut a gate's enable setup below 10 ps and made none; the moves of delay buffers behind gates, judged before repair at 10 ps, left the landing gates at -40.5 ps on the global routes, so that margin is 50 ps (-23.0 ps); sign-off of run r18, at the 10 ps margin, missed setup by 9.4 ps at those enables; run r19, at 50 ps, by 2.3 ps (D11); run r20: every gating check met
+     - run r18's tree stage refused every move that would have cut a gate's enable setup below 10 ps and made none; the moves of delay buffers behind gates, judged before repair at 10 ps, left the landing gates at -40.5 ps on the global routes, so that margin is 50 ps (-23.0 ps); sign-off of run r18, at the 10 ps margin, missed setup by 9.4 ps at those enables; run r19, at 50 ps, by 2.3 ps (D11); runs r20 and r21: every gating check met
    * - D9
      - Documents still named the removed clock-gate ECO stage and gave the SRAM gate's delay as 25 ps.
      - low
@@ -355,5 +355,5 @@ passed.
      - The ECO stage swaps the cells of setup paths under 20 ps, and clocks later each gate whose enable keeps
        less than 20 ps, by a slower flavour of the tree buffer ahead of it with faster flavours behind it.
      - setup at SS at sign-off
-     - passed: run r20, setup +7.8 ps at SS; the gate clock swaps cost about 1 ps of hold at ``s1_valid`` at FF
+     - passed: run r20, and run r21 of the release commit from an empty build, setup +7.8 ps at SS; the gate clock swaps cost about 1 ps of hold at ``s1_valid`` at FF
        (+5.6 ps, against +6.7 ps with a 10 ps margin), which shares ``vec_valid``'s input buffer

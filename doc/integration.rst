@@ -3,12 +3,14 @@ Levanzo-TKF integration notes
 
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
-*Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r20, and the views in
-``views/`` come from run r20. Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
+*Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r21, one clean ``make
+signoff`` of commit 255341e, and the views in ``views/`` come from run r20, which run r21 built byte-identical.
+Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
 signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
 another run; runs r16 and r17 rebuilt the same layout with the same figures. Release 1.1 keeps the ports, pins,
 outline and budgets of release 1.0, so the top's floorplan and constraints stay as they are; its clock latency,
-models and power differ, as the lines that name run r20 say.
+models and power differ, as the lines that name run r20 say; run r21 rebuilt the same layout and read the same
+figures.
 
 Views
 -----

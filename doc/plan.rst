@@ -725,8 +725,8 @@ measured breakdown (``runs/clock_power_idle_r17.txt``, the idle run of run r17),
      - 14.9 mW
      - 2.86 + 0.64 = 3.50 mW, against 3.6 mW
 
-Run r20 measured 1.77 mW of standard cells at idle (``runs/clock_power_idle_r20.txt``): the trunk 0.89 mW, of
-which 0.18 mW in the tree builder's delay buffers kept ahead of gates for their enables' setup, the ungated leaves
+Runs r20 and r21 measured 1.77 mW of standard cells at idle (``runs/clock_power_idle_r20.txt``): the trunk
+0.89 mW, of which 0.18 mW in the tree builder's delay buffers kept ahead of gates for their enables' setup, the ungated leaves
 0.46 mW, the SRAM branches 0.06 mW, the gates, dummy loads and ring clock 0.12 mW, and the rest 0.23 mW. The
 ungated leaves exceed their budget because the tree stage puts delay buffers ahead of early port registers on the
 free-running net, and these switch in every cycle (Clock tree). The SRAMs drew 3.50 mW, within their budget.
@@ -1197,7 +1197,7 @@ Measured results
      - Source
    * - bench runs
      - all twelve pass at 32 lanes, on the RTL and on the final netlist
-     - sign-off bench and gate-level simulation, runs r14, r16, r17 and r20
+     - sign-off bench and gate-level simulation, runs r14, r16, r17, r20 and r21
    * - stream efficiency
      - 1.00 (4,800 beats in 4,800 cycles), at least 0.99 required
      - bench run ``workload`` at 32 lanes
@@ -1213,11 +1213,11 @@ Measured results
    * - mutants
      - 26 of 30 caught (86.7%) on the RTL of 56549e0, 25 of 30 (83.3%) on the RTL of 5b365d1, whose gate
        change gives another draw, and 25 of 30 (83.3%) on the RTL of d484124; 17 of 20 in control logic (85%)
-     - sign-off mutant check at 32 lanes, runs r11, r13, r14, r16 and r17, and on d484124 (runs r18 to r20)
+     - sign-off mutant check at 32 lanes, runs r11, r13, r14, r16 and r17, and on d484124 (runs r18 to r21)
    * - cells and registers
      - 59,600 synthesized, 8,197 registers; 55,483 logic cells and 66,738 in the final layout (release 1.1:
        59,605 synthesized and 66,382 in the final layout)
-     - runs r14, r16 and r17; run r20
+     - runs r14, r16 and r17; runs r20 and r21
    * - flops on the ungated core clock
      - 59, at most about 500 planned
      - placed database of run r08 (16 lanes)
@@ -1226,22 +1226,22 @@ Measured results
      - placed database
    * - setup and hold, routed
      - +7.3 ps setup at SS, +5.8 ps hold at FF, every mode (release 1.1: +7.8 ps and +5.6 ps)
-     - sign-off, runs r14, r16 and r17; run r20
+     - sign-off, runs r14, r16 and r17; runs r20 and r21
    * - clock tree
      - 357.4 ps latency at SS, 96.6 ps skew, clock-pin slew 24.4 ps at TT, port registers up to 33.4 ps from
        the mean in func and 43.5 ps in capture against 47.05 ps (release 1.1: 368.5 ps, 70.5 ps, 25.9 ps, 28.0
        and 34.9 ps)
-     - sign-off, runs r14, r16 and r17; run r20
+     - sign-off, runs r14, r16 and r17; runs r20 and r21
    * - static IR drop
      - 0.47% on VDD and 0.38% on VSS, at most 2% allowed (release 1.1: 0.43% on VDD)
-     - sign-off, runs r14, r16 and r17; run r20
+     - sign-off, runs r14, r16 and r17; runs r20 and r21
    * - SLVT share
      - 0.86%, at most 25% allowed (release 1.1: 0.88%)
-     - final database, runs r14, r16 and r17; run r20
+     - final database, runs r14, r16 and r17; runs r20 and r21
    * - idle and one beat in four
      - 9.7% and 32.9% of the full-rate standard-cell power (1.80 and 6.11 of 18.56 mW); release 1.1: 9.5% and
        32.8% (1.77 and 6.09 of 18.54 mW), SRAM estimate at idle 3.50 mW
-     - power runs on the final netlist, runs r14, r16 and r17; run r20
+     - power runs on the final netlist, runs r14, r16 and r17; runs r20 and r21
 
 Two branches are not reached: the bypass of the reset synchronizers, which only ``test_mode`` selects and the
 scan shift simulation covers, and the cycle in which the command unit would find the result unit busy when a scan

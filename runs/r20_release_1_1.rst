@@ -310,5 +310,6 @@ Not run
 -------
 
 - No ``make signoff`` of the release commit from an empty build. Run r19 built the same stages up to the
-  detailed route from one, and run r20 redid the rest.
+  detailed route from one, and run r20 redid the rest. Run r21 (``r21_release_1_1.rst``) later made that run and
+  rebuilt the same layout.
 - ``signoff run --release``, since ``signoff/pending`` is not empty.

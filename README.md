@@ -7,16 +7,16 @@ lanes, about 60,000 cells and five SRAM macros.
 
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
-Release 1.1 is the commit that adds `runs/r20_release_1_1.rst`, the record of run r20. It is a power-recovery
-release of the same block. Run r20 reads SIGNOFF OPEN, with the mutant draw as its only open item, so the block
-is not signed off. Run r20 is `make signoff` of this release's flow on run r19's build, which was made
-from an empty build; a run of the release commit from an empty build has not been made. Four targets of the
-release are missed and listed in `signoff/pending` (Release 1.1, Open below).
+Release 1.1 is the commit that adds `runs/r21_release_1_1.rst`, the record of run r21. It is a power-recovery
+release of the same block. Run r21 is one `make signoff` of commit 255341e from an empty build, and the release
+commit changes no file that a flow stage reads. Run r21 reads SIGNOFF OPEN, with the mutant draw as its only open
+item, so the block is not signed off. Four targets of the release are missed and listed in `signoff/pending`
+(Release 1.1, Open below).
 
 Release 1.0 is commit 7cb8047, checked by run r17 (`runs/r17_release.rst`) with the verdict SIGNOFF OPEN and the
 mutant draw as its only open item. That design stays buildable from its commit.
 
-The picture is run r20's GDS.
+The picture is the final GDS of runs r20 and r21: `make picture` draws the same file from either.
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the rules for the chip
 in `doc/integration.rst`, and the review findings in `doc/design_review.rst`. Runs are listed in `runs/runs.rst`.
@@ -51,16 +51,42 @@ The changes:
 - The ECO stage swaps the cells of setup paths under 20 ps of its own view to a faster flavour, and clocks later
   each clock gate whose enable keeps less than 20 ps: the tree buffer ahead of it gets a slower flavour and the
   buffers behind it faster ones (commit 10bdd36). Run r19, the flow before it, missed setup by 2.3 ps at the
-  landing gates' enables; run r20 reads +7.8 ps (review finding D11).
+  landing gates' enables; runs r20 and r21 read +7.8 ps (review finding D11).
 
 The review of this change is the second table of `doc/design_review.rst` (D1 to D11).
 
+### Run r21
+
+Run r21 was one `make signoff THREADS=8` of commit 255341e in the project's own checkout, with a clean working
+tree, an empty build folder and an empty environment, uninterrupted, followed by `make views`. It started at
+19:03 on 27 December 2026 and ended at 21:39, after 2 hours 35 minutes. The `lock` check compared the locked
+limits, and `runs/signoff.csv` is the file that its `record` check wrote. An excerpt of the verdict (the whole
+list is in `runs/r21_release_1_1.rst`):
+
+```
+PASS  rebuilt      5 of 5 items passed, 0 s
+PASS  lock         3 of 3 items passed, 1 s
+PASS  slack        54 of 54 items passed, 177 s
+PASS  clocks       24 of 24 items passed, 428 s
+PASS  power        4 of 4 items passed, 652 s
+PASS  drc          3 of 3 items passed, 687 s
+PASS  goals        2 of 2 items passed, 0 s
+OPEN  mutants      1 of 2 items passed, 824 s
+      fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+N/A   record       34 figures were written to runs/signoff.csv, not compared
+SIGNOFF OPEN levanzo_tkf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+```
+
+Every check but the mutant draw passed, and `make checks` passed in the same run. `signoff run --release` was
+not run, because `signoff/pending` is not empty.
+
 ### Targets
 
-Release 1.1's figures come from run r20: timing from sign-off on extracted wires, power from the three power runs
-of `make checks` on the final netlist with extracted parasitics at the typical corner.
+Release 1.1's figures come from run r21, and run r20 read the same: timing from sign-off on extracted wires,
+power from the three power runs of `make checks` on the final netlist with extracted parasitics at the typical
+corner.
 
-| Figure | Release 1.0 (r17) | Release 1.1 target | Release 1.1 (r20) |
+| Figure | Release 1.0 (r17) | Release 1.1 target | Release 1.1 (r21) |
 |---|---|---|---|
 | idle standard-cell power | 1.80 mW | at most 1.2 mW | 1.77 mW, missed (pending) |
 | SRAM estimate at idle | 14.9 mW | at most 3.6 mW | 3.50 mW, met |
@@ -72,21 +98,32 @@ of `make checks` on the final netlist with extracted parasitics at the typical c
 | setup at SS / hold at FF | +7.3 / +5.8 ps | no worse | +7.8 ps, met / +5.6 ps, missed by 0.2 ps (pending) |
 | stages that name an instance | 1 | none | none, met |
 
-Every locked limit but the mutant draw is met, the outline goal included (30,456.1 um2 against 30,457). The other figures of run r20:
+Every locked limit but the mutant draw is met, the outline goal included (30,456.1 um2 against 30,457). The other figures of run r21:
 setup +80.6 ps in shift, hold +8.8 ps at TT and +8.2 ps at SS, clock-pin slew 25.9 ps at TT, drop 0.43% (2.99 mV)
 on VDD, 490,991 um of wire, 25.44 mW in all at sign-off, 66,382 cells in the final layout, SLVT 0.88%, DRC and
 LVS clean. Power by unit is in `runs/power_by_unit_idle_r20.txt`, `runs/power_by_unit_quarter_r20.txt` and
-`runs/power_by_unit_workload_r20.txt`, and idle clock power by part of the tree in `runs/clock_power_idle_r20.txt`.
-The views in `views/` are run r20's, and `rebuilt` compared them. `make checks` passed in run r20, and `make
-checks-faults` on its build showed every own check failing on its bad input, the idle clock-power check once its
-fault's rename of an SRAM pin buffer had been corrected for the escaped name that the netlist gives it.
+`runs/power_by_unit_workload_r20.txt`, and idle clock power by part of the tree in `runs/clock_power_idle_r20.txt`,
+written by run r20; run r21 wrote the same four files byte for byte. The views in `views/` are run r20's, run r21
+built them byte-identical, and its `rebuilt` check compared them. `make checks` passed in run r21, and `make -k
+checks-faults` on its build showed every own check failing on its bad input. The final DEF and netlist of run r21
+are byte-identical to run r20's, the GDS and SPEF apart from their dates, and `runs/signoff.csv` came out
+identical.
+
+### Closed in this release
+
+- The SRAMs see a clock edge only in a cycle with an access: the SRAM estimate at idle is 3.50 mW against 3.6 mW
+  (release 1.0: 14.9 mW), and the block draws 5.27 mW at idle against 16.74 mW.
+- Full-rate and one-beat-in-four standard-cell power, the port registers' spread and setup at SS meet their
+  targets, and every locked limit but the mutant draw is met.
+- No stage of the flow names an instance: the stage of named clock-cell swaps is gone, and the ECO stage chooses
+  its cells by slack.
+- Review findings D1 to D3 and D5 to D11 are closed by the tests and runs that their rows name; D4 stays open by
+  design.
+- The release commit's flow was run from an empty build (run r21), and it rebuilt the layout, views and figures of
+  run r20.
 
 ### Open
 
-- The release commit has not been run from an empty build. Run r19 ran commit c0d517b from one (SIGNOFF FAIL:
-  setup -2.3 ps at four landing gates, and `rebuilt` on release 1.0's views), and run r20 redid the ECO stage, the
-  final stage, the views and the sign-off of the release's flow on that build. Their stages up to the detailed
-  route are the same, and a scratch copy of the same change gave byte-identical results.
 - Four targets are missed after three attempts each, and stand in `signoff/pending` with their best figures and
   what limits them: idle standard-cell power (`release-1.1-idle-power`), insertion (`release-1.1-clock-latency`),
   skew (`release-1.1-clock-skew`) and hold at FF (`release-1.1-hold`). The free-running trunk and the delay
@@ -96,7 +133,7 @@ fault's rename of an SRAM pin buffer had been corrected for the escaped name tha
   9.8 ps worse after the global-route repair. They are not in this release, and the tree has not been routed.
 - The query macro reads in every cycle of an open scan (review finding D4), which is most of the idle SRAM figure.
 - Mutants: the SRAM gates changed the draw. 25 of 30 are caught (83.3%, against 85%), and the control draw passes
-  (17 of 20). Runs r18, r19 and r20 drew the same mutants with the same survivors, 1, 11, 12, 16 and 25. The
+  (17 of 20). Runs r18 to r21 drew the same mutants with the same survivors, 1, 11, 12, 16 and 25. The
   `tool:` row of `signoff/pending` says why none of them can change a port, and `make mutant-standin` stands in for
   it:
 
@@ -177,7 +214,8 @@ and `runs/power_by_unit_idle.txt`.
 
 `make views` writes these into `build/views` from the final database. The LEF and the four Liberty models are also
 committed in `views/`, and the `rebuilt` check of every whole sign-off run compares the files just built with them.
-Since release 1.1 the committed files are run r20's; release 1.0's are those of commit 7cb8047.
+Since release 1.1 the committed files are run r20's, which run r21 built byte-identical; release 1.0's are those
+of commit 7cb8047.
 `doc/integration.rst` (Views) says how the top reads them.
 
 | View | Use |
