@@ -34,7 +34,7 @@ include formal/standin.mk
 include scripts/clock_power.mk
 
 .PHONY: synth floorplan place cts grt route eco final signoff ci early check-place check-floorplan ir-place \
-	check-floorplan-fault lock-design-bench clock-probe check-sram-clocks check-sram-clocks-fault clean
+	check-floorplan-fault check-place-fault lock-design-bench clock-probe check-sram-clocks check-sram-clocks-fault clean
 
 # flow stages. each stage is redone when the content of its inputs changes: the previous stage's database, its
 # scripts, the settings and the cell lists. a digest of those inputs is rewritten only when it differs, so a
@@ -48,7 +48,8 @@ INPUTS_synth = $(RTL) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 CELLS_synth = $(SYNTH_DONT_USE)
 INPUTS_floorplan = $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/design_queries.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/power_sources.tcl
-INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/design_queries.tcl
+INPUTS_place = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_queries.tcl flow/place_repair.tcl \
+	flow/port_buffers.tcl flow/design_queries.tcl
 INPUTS_cts = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/design_queries.tcl \
 	flow/clock_report.tcl flow/port_clock.tcl
 INPUTS_grt = $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) flow/pre_grt.tcl flow/post_grt.tcl flow/grt_hold.tcl flow/clock_report.tcl
@@ -92,8 +93,13 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(DIGESTS)/floorplan
 $(RESULTS)/power_sources.toml: $(RESULTS)/2_floorplan.odb
 	test -s $@
 
+# spare groups join the globally placed logic ahead of repair and legalization, so the database that the
+# resizer reads is the one with spares
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(DIGESTS)/place
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_logic.odb
+	$(ORFS) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=3_3_place_spares
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(DIGESTS)/cts
 	$(ORFS_LATE) do-cts
@@ -160,7 +166,8 @@ clock-probe: route eco
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-# the floorplan check must fail on a damaged copy: stream pin moved, bank SRAM mirrored, chain cut
+# the floorplan check must fail on a damaged copy: stream pin moved, bank SRAM mirrored, chain cut, spares
+# untied, clocked and missing
 check-floorplan-fault: place
 	$(ORFS) run RUN_SCRIPT=flow/floorplan_fault.tcl RUN_LOG_NAME_STEM=floorplan_fault
 	! $(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
@@ -169,7 +176,19 @@ check-floorplan-fault: place
 	grep -q "^FAIL: u_bank.* expected R0 with pins west" $(LOGS)/check_floorplan_fault.log
 	grep -q "^FAIL: chain .* forks or stops" $(LOGS)/check_floorplan_fault.log
 	grep -q "^FAIL: M9 strap of VDD .* has no source" $(LOGS)/check_floorplan_fault.log
+	grep -q "^FAIL: spare: spare_.*_nand2_0/A is not tied low by its group" $(LOGS)/check_floorplan_fault.log
+	grep -q "^FAIL: spare: spare_.*_flop/CLK is on a clock net of clk" $(LOGS)/check_floorplan_fault.log
+	grep -q "^FAIL: spare: point .* from the nearest spare group" $(LOGS)/check_floorplan_fault.log
 	grep -q "^FLOORPLAN FAIL" $(LOGS)/check_floorplan_fault.log
+
+# the placement check on the damaged copy: an unclocked flop that is no spare, and the spares' faults
+check-place-fault: check-floorplan-fault
+	! $(ORFS) run RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_fault CHECK_SDC=constraints/func.sdc \
+		PLACED_ODB=$(RESULTS)/floorplan_fault.odb
+	grep -q "^FAIL: spare: spare_.*_nand2_0/A is not tied low by its group" $(LOGS)/check_place_fault.log
+	grep -A2 "^FAIL: check_setup reports" $(LOGS)/check_place_fault.log | grep -A1 "unclocked register" | grep -v spare_ \
+		| grep -q "/CLK$$"
+	grep -q "^PLACE CHECK FAIL" $(LOGS)/check_place_fault.log
 
 # drop estimate on the placed design, with the cells at the projected full-rate power of 32 lanes
 IR_CELL_MW = 19
@@ -193,7 +212,7 @@ early: place
 lock-design-bench: $(RESULTS)/power_sources.toml
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: lock-design-bench check-place early check-floorplan check-floorplan-fault
+ci: lock-design-bench check-place early check-floorplan check-floorplan-fault check-place-fault
 
 # the whole sign-off and the own checks on the final layout; both run, and either failing fails the target
 signoff: final views

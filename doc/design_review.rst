@@ -262,8 +262,10 @@ passed.
        ``ce_in``. An assertion in each wrapper checks on the free-running clock that an edge reaches the macro
        exactly when ``ce`` (or ``scan_en``) is set.
      - the locked bench in every run with the wrapper assertion; ``make sram-gate-fault`` (bank 0's gate
-       enabled from ``ram_ce_d``, the query gate enabled always)
-     - passed: all twelve bench runs with the assertion (Verilator and sign-off's bench), and both faults of ``make sram-gate-fault`` stopped by it; with the early enable on every gate and the assertion left out, all twelve runs fail
+       enabled from ``ram_ce_d``, the query gate enabled always); the ``scan_en`` half by ``make sram-scan``
+       (``scan_en`` held high through part of the post-reset clear, idle cycles and a query load) and
+       ``make sram-scan-fault`` (the query gate's test enable tied low in a copy of the RTL)
+     - passed: all twelve bench runs with the assertion (Verilator and sign-off's bench), and both faults of ``make sram-gate-fault`` stopped by it; with the early enable on every gate and the assertion left out, all twelve runs fail; ``make sram-scan`` clocked every macro in each ``scan_en`` cycle (98 edges with ``ce`` clear at each heap macro, 291 at the query macro), and its fault was stopped by the assertion on the query wrapper
    * - D2
      - The 60 ps SRAM clock lead measured at the gate's clock pin puts the gate's delay after it. An ``ICGx4``
        into the macro pin takes 56 ps at SS and 28 ps at FF, which leaves about 4 ps of lead at SS. Hold at the

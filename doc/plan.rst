@@ -820,6 +820,75 @@ scan ports sit, and the lower east corner is the far end of both the stream and 
 stay mostly empty (``runs/placed.png``, the placed design of run r14). Pulling logic into them would only
 lengthen the stream and bank paths.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells allow a late change of function to be made in the metal layers alone. They are grouped, and each
+group holds what a change of the control logic is made of. The kit has no 2:1 mux cell, so the group's mux is an
+``AO22x1`` that takes its select's complement from one of the group's inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Function
+     - Cell
+     - Count
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``, the cell that plain registers map to
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - AOI22, OAI22, XOR2
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``XOR2x1_ASAP7_75t_R``
+     - 1 each
+   * - 2:1 mux
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``, the strength that timing repair uses most (3,186 of the buffers outside the tree in
+       release 1.1)
+     - 1
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+A group is 5.35 um of one row (1.44 um2). The gates are RVT, whose leakage is the lowest of the three flavours, and
+the flop is LVT like every plain register. Liberty gives about 1.7 nW of leakage for a group at TT, 1.1 nW of it
+in the flop.
+
+Every point of the standard-cell area must lie within 15 um of a group, so that a change is wired in short
+nets. On a grid of square cells of pitch p, with a group at each centre, the farthest point is p/sqrt(2) away,
+so the pitch must stay under 21.2 um. ``flow/spares.tcl`` divides the core into 11 columns and 7 rows of
+19.56 x 19.21 um (``SPARE_PITCH`` is 20 um), which puts every point within 13.7 um of a site, with the rest left
+for the group's width and legalization. A site that falls on a macro, its halo or a pin keep-out moves to the
+nearest free row within half a step, and one farther in is dropped. Dropped sites alone left the row above the
+query SRAM 14.6 um from a group, so four sites move off its top and bottom edges. The strips between the bank
+SRAMs hold half of each bank's logic and reach the top of the core, so each of the three channels gets a column
+of its own at the middle of its free rows, with a site at each grid row inside it. That makes 59 groups and 767
+cells, about 1.1% of the cells and 0.3% of the core. Before legalization the farthest point of the rows lies
+13.0 um from a group.
+
+The groups are created after global placement, among the placed logic, and are legalized with it in detailed
+placement. Then they are fixed. The names are ``spare_<column>_<row>_<function>``, with ``ch1`` to ``ch3`` as
+the column of the channel groups (``spare_ch2_4_nand2_0``). Every input of a group, the flop's clock and data
+included, is tied low by the group's tie cell, and every output is open, so a spare draws only leakage and no
+spare is a clock sink. The gates, the tie cells and the tie nets are dont_touch, which keeps every repair step
+off them. The flops are only fixed, because the tree builder stops on a dont_touch flop. Nothing clocks them, so
+they stay out of scan, off the tree and out of every timing path.
+
+The floorplan check counts the spare flops apart from the flops that need scan, and the placement check counts
+the spares' pins apart in the timer's report of unclocked and unconstrained pins. Both fail on any other such
+flop or pin, and both fail on a spare that is missing, of another cell, not fixed, untied, driving a net or on a
+clock net. The floorplan check also holds each spare within 6 um of its site and checks the 15 um reach. Rows
+are sampled every micron along both edges, so each sample must lie within 14.5 um of a group's bounding box.
+``make spares`` repeats the checks on the final layout, where each spare must be exactly where placement left
+it.
+
 Power grid
 ----------
 

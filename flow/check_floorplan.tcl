@@ -253,13 +253,17 @@ proc scan_sinks {net} {
   return $sinks
 }
 
+source flow/spare_queries.tcl
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
     set chain_of([$inst getName]) ""
+  } elseif {[is_spare $inst]} {
+    incr spare_flops [string match DFF* $master]
   } elseif {[string match DFF* $master]} {
     incr plain_flops
     if {![in_synchronizer $inst $sync_paths]} {
@@ -321,7 +325,41 @@ set core_lengths [lrange $lengths 0 end-1]
 if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
   fail "core chains are not balanced: $core_lengths"
 }
-puts "scan: [llength $lengths] chains of $lengths flops, $plain_flops synchronizer flops outside"
+puts "scan: [llength $lengths] chains of $lengths flops, $plain_flops synchronizer flops and $spare_flops spare flops outside"
+
+# spares: whole, tied, fixed and near their sites, and within reach of every point of the rows
+foreach problem [spare_problems $block] {
+  fail "spare: $problem"
+}
+set sites [dict create]
+set handle [open $::env(RESULTS_DIR)/spares.txt r]
+while {[gets $handle line] >= 0} {
+  lassign $line prefix x y
+  dict set sites [string range $prefix 6 end] [list $x $y]
+}
+close $handle
+set groups [spare_groups $block]
+if {[lsort [dict keys $groups]] ne [lsort [dict keys $sites]]} {
+  fail "spare groups differ from the sites of the spare stage"
+}
+set farthest 0.0
+dict for {group cells} $groups {
+  if {![dict exists $sites $group]} continue
+  lassign [dict get $sites $group] x y
+  dict for {function inst} $cells {
+    set box [$inst getBBox]
+    set distance [expr {hypot(([um [$box xMin]] + [um [$box xMax]]) / 2 - $x, ([um [$box yMin]] + [um [$box yMax]]) / 2 - $y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $::env(SPARE_DISPLACEMENT)} {
+      fail [format "spare: [$inst getName] lies %.2f um from its site" $distance]
+    }
+  }
+}
+foreach problem [spare_reach_problems $block $::env(SPARE_REACH)] {
+  fail "spare: $problem"
+}
+puts [format "spares: %d groups, %d flops, within %.2f um of their sites; %s" [dict size $groups] $spare_flops $farthest \
+  $::spare_reach_summary]
 
 if {$failures} {
   puts "FLOORPLAN FAIL: $failures failures"

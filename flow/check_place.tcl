@@ -3,7 +3,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+source flow/design_queries.tcl
+read_db [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
 set block [ord::get_db_block]
 set failures 0
 proc fail {message} {
@@ -38,7 +39,45 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set problems [string trim [sta::redirect_string_end]]
+set report [string trim [sta::redirect_string_end]]
+
+# the pins of the tied-off spares are counted apart, and a section of the report that names only spare pins
+# is no problem
+source flow/spare_queries.tcl
+set problems {}
+set spare_pins 0
+set spare_sections {}
+set header ""
+set items {}
+foreach line [concat [split $report "\n"] [list "Warning: end"]] {
+  if {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
+    if {$header eq ""} {
+      lappend problems {*}$items
+    } else {
+      set others [lmap item $items {
+        if {[regexp $::spare_pattern [lindex [split [string trim $item] /] 0]]} {
+          incr spare_pins
+          continue
+        }
+        set item
+      }]
+      if {[llength $others] || ![llength $items]} {
+        lappend problems $header {*}$others
+      } else {
+        lappend spare_sections [string trim [string map {Warning: ""} $header]]
+      }
+    }
+    set header $line
+    set items {}
+  } elseif {[string trim $line] ne ""} {
+    lappend items $line
+  }
+}
+set problems [join $problems "\n"]
+puts "check_setup: $spare_pins pins of spares counted apart, in [join $spare_sections {; }]"
+foreach problem [spare_problems $block] {
+  fail "spare: $problem"
+}
 if {$problems ne ""} {
   fail "check_setup reports\n$problems"
 } else {

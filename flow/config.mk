@@ -47,6 +47,10 @@ export BANK_CHANNEL_SHARE = 0.5
 export PDN_TCL = flow/pdn.tcl
 
 # placement
+# spare groups no farther apart than 20 um, so that every point of the standard-cell area lies within 15 um of one
+export SPARE_PITCH = 20
+export SPARE_REACH = 15
+export SPARE_DISPLACEMENT = 6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

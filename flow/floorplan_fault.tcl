@@ -1,5 +1,5 @@
-# a deliberately damaged copy of the placed design: a stream pin on the top edge, a bank SRAM mirrored and
-# one scan flop cut out of its chain
+# a deliberately damaged copy of the placed design: a stream pin on the top edge, a bank SRAM mirrored, one
+# scan flop cut out of its chain, and spares untied, clocked and missing
 source flow/design_queries.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set block [ord::get_db_block]
@@ -24,6 +24,28 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] disconnect
     break
   }
+}
+
+# one spare input untied, one spare flop clocked from a leaf of the tree's net, one group removed, and one
+# scan flop that is not a spare left unclocked
+source flow/spare_queries.tcl
+set groups [spare_groups $block]
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+[[dict get [lindex [dict values $groups] 0] nand2_0] findITerm A] disconnect
+set scan_flop [lindex [instances_of SDFHx1_ASAP7_75t_L] 0]
+set clock_pin [[dict get [lindex [dict values $groups] 1] flop] findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$scan_flop findITerm CLK] getNet]
+[[lindex [instances_of SDFHx1_ASAP7_75t_L] 1] findITerm CLK] disconnect
+foreach inst [dict values [dict get $groups [lindex [dict keys $groups] [expr {[dict size $groups] / 2}]]]] {
+  odb::dbInst_destroy $inst
 }
 
 write_db $::env(RESULTS_DIR)/floorplan_fault.odb

@@ -1,3 +1,11 @@
+# spares stay where detailed placement legalized them
+source flow/spare_queries.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # output buffers to their pins, then setup repair on the placed design, ahead of the clock tree, bounded so
 # that CI stays short
 source flow/port_buffers.tcl

@@ -32,12 +32,13 @@ POWER_TO_FIGURE = window_end_ns
 
 .PHONY: checks checks-faults scan-shift scan-shift-fault reset-x reset-x-rtl reset-x-synth reset-x-final \
 	reset-x-fault utilization utilization-start utilization-end utilization-fault slvt slvt-fault power \
-	power-fault power-units-fault clock-latency clock-latency-fault
+	power-fault power-units-fault clock-latency clock-latency-fault sram-scan sram-scan-fault spares spares-fault \
+	base-digest base-digest-check base-digest-fault
 
-checks: scan-shift reset-x utilization slvt power clock-power clock-latency views-compare mutant-standin
+checks: scan-shift reset-x sram-scan utilization slvt power clock-power clock-latency views-compare mutant-standin spares
 
-checks-faults: scan-shift-fault reset-x-fault utilization-fault slvt-fault power-fault power-units-fault sram-gate-fault \
-	clock-power-fault clock-latency-fault views-compare-fault mutant-standin-fault check-sram-clocks-fault
+checks-faults: scan-shift-fault reset-x-fault sram-scan-fault utilization-fault slvt-fault power-fault power-units-fault sram-gate-fault \
+	clock-power-fault clock-latency-fault views-compare-fault mutant-standin-fault check-sram-clocks-fault spares-fault
 
 # scan shift through every chain, lengths from the flow's chain report and the netlist
 scan-shift:
@@ -66,6 +67,17 @@ reset-x-fault:
 	@mkdir -p $(CHECKS)
 	! scripts/reset_x.sh $(SYNTH_NETLIST) $(CHECKS)/reset_x_fault +no_reset > $(CHECKS)/reset_x_fault.log 2>&1
 	grep "^FAIL reset x .*unknown" $(CHECKS)/reset_x_fault.log
+
+# every SRAM macro clocked in each cycle with scan_en, its ce set or clear, on the RTL with the wrapper assertions
+sram-scan:
+	scripts/sram_scan.sh $(CHECKS)/sram_scan
+
+# the query wrapper's gate with its test enable tied low must be stopped by the wrapper assertion
+sram-scan-fault:
+	@mkdir -p $(CHECKS)
+	! scripts/sram_scan.sh $(CHECKS)/sram_scan_fault fault > $(CHECKS)/sram_scan_fault.log 2>&1
+	grep "^FAIL sram scan: wrapper assertion fired, .*u_query\.u_sram: no clock edge in a cycle where the macro samples" \
+		$(CHECKS)/sram_scan_fault.log
 
 # cells, taps and macros over the core, after the taps and at the end
 utilization: utilization-start utilization-end
@@ -128,6 +140,40 @@ clock-latency-fault:
 	! THREADS=$(CHECK_THREADS) CLOCK_FAULT=1 scripts/clock_latency.sh $(LATENCY_ODB) $(LATENCY_SPEF) \
 		$(CHECKS)/clock_latency_fault > $(CHECKS)/clock_latency_fault.log 2>&1
 	grep "^FAIL clock latency (slow func): .* have no single clock" $(CHECKS)/clock_latency_fault.log
+
+# the final layout's spares as placed, and within reach of every point of the rows
+SPARE_REACH := $(shell sed -n "s/^export SPARE_REACH = //p" flow/config.mk)
+PLACED_ODB = $(RESULTS)/3_place.odb
+spares:
+	SPARE_ODB=$(FINAL_ODB) SPARE_REFERENCE=$(PLACED_ODB) SPARE_REACH=$(SPARE_REACH) $(CHECK_OPENROAD) flow/check_spares.tcl
+
+# one group removed must break the reach, and one spare moved by a site must differ from the placed design
+spares-fault:
+	@mkdir -p $(CHECKS)
+	! SPARE_ODB=$(FINAL_ODB) SPARE_REACH=$(SPARE_REACH) SPARE_FAULT=remove_group $(CHECK_OPENROAD) \
+		flow/check_spares.tcl > $(CHECKS)/spares_fault_group.log 2>&1
+	grep -m1 "^FAIL spares: point .* from the nearest spare group" $(CHECKS)/spares_fault_group.log
+	! SPARE_ODB=$(FINAL_ODB) SPARE_REFERENCE=$(PLACED_ODB) SPARE_REACH=$(SPARE_REACH) SPARE_FAULT=moved \
+		$(CHECK_OPENROAD) flow/check_spares.tcl > $(CHECKS)/spares_fault_moved.log 2>&1
+	grep "^FAIL spares: .* is moved from" $(CHECKS)/spares_fault_moved.log
+
+# digest of the released layout's base layers and pins, which a change in metal only must start from. make
+# base-digest writes it from a built layout, and base-digest-check compares a built layout with it.
+BASE_DIGEST = views/levanzo_tkf.base.txt
+BASE_ODB = $(FINAL_ODB)
+BASE_LABEL = the final layout
+base-digest:
+	BASE_ODB=$(BASE_ODB) BASE_DIGEST_OUT=$(BASE_DIGEST) BASE_LABEL="$(BASE_LABEL)" $(CHECK_OPENROAD) flow/base_digest.tcl
+
+base-digest-check:
+	BASE_ODB=$(BASE_ODB) BASE_DIGEST=$(BASE_DIGEST) $(CHECK_OPENROAD) flow/base_digest.tcl
+
+# the same layout with one cell moved by a site must differ
+base-digest-fault:
+	@mkdir -p $(CHECKS)
+	! BASE_ODB=$(BASE_ODB) BASE_DIGEST=$(BASE_DIGEST) BASE_FAULT=1 $(CHECK_OPENROAD) flow/base_digest.tcl \
+		> $(CHECKS)/base_digest_fault.log 2>&1
+	grep "^FAIL base: the layout's base layers and pins differ" $(CHECKS)/base_digest_fault.log
 
 # the netlist of a stage's database, for a dry run before the final layout
 netlist-%:

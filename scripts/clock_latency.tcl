@@ -70,13 +70,19 @@ if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT)} {
 
 # late arrivals of the rising edge at every register's clock pin, with the SDC's derates
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $master]} continue
   set clocks [get_property $pin clocks]
   set arrival [get_property $pin arrival_max_rise]
   if {[llength $clocks] != 1 || ![string is double -strict $arrival] || abs($arrival) > 1e9} {
-    lappend unclocked [get_full_name $pin]
+    # the spare flops' clock pins are tied low
+    if {[regexp {^spare_[a-z0-9]+_[0-9]+_flop/CLK$} [get_full_name $pin]]} {
+      incr spare_flops
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   set clock [lindex $clocks 0]
@@ -102,4 +108,4 @@ foreach expected [lmap clock [all_clocks] {get_full_name $clock}] {
     fail "clock $expected reaches no register"
   }
 }
-puts "clock latency ($corner $mode): [llength [array names latency]] clocks measured"
+puts "clock latency ($corner $mode): [llength [array names latency]] clocks measured, $spare_flops unclocked spare flops left out"

@@ -17,6 +17,7 @@ set units {
   "hold buffers" {^hold\d+$}
   "repair and port buffers" {^(place|input|output|rebuffer|split|wire|clone|load_slew)\d+$}
   "resets and ties" {^(u_core_reset|u_ring_reset)/|^_\d+__\d+$}
+  spares {^spare_}
 }
 if {[info exists ::env(POWER_UNITS_FAULT)] && $::env(POWER_UNITS_FAULT)} {
   dict set units lanes {^u_lane\[\d+\]/}
