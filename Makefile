@@ -115,8 +115,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(DIGESTS)/route
 # ECO_SETUP_MARGIN in the ECO's view get a faster flavour, and so do the buffers behind a clock gate whose enable
 # keeps less than that margin, while the tree buffer that clocks such gates gets a slower one (flow/vt_swap.tcl).
 # the ECO's view read setup 5.5 ps above sign-off in run r18 and 3.4 to 6.4 ps above it on run r19's layout, each
-# time at the landing gates' enables, and the release keeps the +7.3 ps of release 1.0
-ECO_PORT = ECO_PORT_CLOCK_LIMIT=36 ECO_SETUP_MARGIN=20
+# time at the landing gates' enables, and the release keeps the +7.3 ps of release 1.0. a register still under the
+# hold margin after the swaps gets faster tree buffers ahead of it where at most ECO_HOLD_CLOCK_REGISTERS registers
+# sit behind each: with 32, swaps in the shared tree cut the landing gates' enable setup to +0.7 ps in run r22's
+# ECO trials, against +12.5 ps with 4
+ECO_PORT = ECO_PORT_CLOCK_LIMIT=36 ECO_SETUP_MARGIN=20 ECO_HOLD_CLOCK_REGISTERS=4
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(DIGESTS)/eco
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_PORT)
 	$(ORFS_LATE) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply

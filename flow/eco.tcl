@@ -49,12 +49,14 @@ swap_port_clocks $::env(ECO_PORT_CLOCK_LIMIT) 3
 
 # cells of hold paths under the margin move to a slower flavour where their setup slack leaves 40 ps. drivers of
 # nets over the slew limit, then the cells of the setup paths under ECO_SETUP_MARGIN, then move to a faster one,
-# so that setup and slew win where the two meet. last, a clock gate whose enable still keeps less than that
-# margin is clocked later by a slower tree buffer ahead of it, with faster buffers behind it.
+# so that setup and slew win where the two meet. then a clock gate whose enable still keeps less than that
+# margin is clocked later by a slower tree buffer ahead of it, with faster buffers behind it. last, a register
+# still under the hold margin is clocked earlier by faster buffers that clock it alone.
 swap_hold_paths $::env(HOLD_SLACK_MARGIN) 40 5
 swap_slew_drivers
 swap_setup_paths $::env(ECO_SETUP_MARGIN) 20
 swap_gate_clocks $::env(ECO_SETUP_MARGIN)
+swap_hold_clocks $::env(HOLD_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 
 timing_summary after
 clock_report

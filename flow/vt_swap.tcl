@@ -258,3 +258,94 @@ proc swap_gate_clocks {margin} {
   }
   puts "vt swap: $swapped clock buffers of gates under $margin ps of enable setup made slower"
 }
+
+# a hold endpoint that the swaps above leave under the margin, where no data cell can be slowed (a shared input
+# buffer with setup paths behind it, or cells already RVT), gets its clock earlier: the tree buffers ahead of its
+# register move to a faster flavour, one at a time from the register back, as long as every register behind the
+# buffer keeps the setup margin at its data pins and its hold at the output, and no clock gate or more than the
+# given number of registers sits behind it
+proc registers_behind {buffer limit} {
+  set registers {}
+  set buffers [list $buffer]
+  while {[llength $buffers]} {
+    set buffers [lassign $buffers current]
+    set net [get_nets -of_objects [get_pins [get_full_name $current]/Y]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend buffers $cell
+      } elseif {[get_property $load is_register_clock] && ![string match ICG* [get_property $cell ref_name]]} {
+        lappend registers [get_full_name $cell]
+      } else {
+        return ""
+      }
+      if {[llength $registers] > $limit} {
+        return ""
+      }
+    }
+  }
+  return $registers
+}
+
+# worst setup at the data pins and hold at the output of each register
+proc register_slacks {registers} {
+  set slacks {}
+  foreach register $registers {
+    set setup 1e9
+    foreach pin [get_pins -quiet [list $register/D $register/SI]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne ""} {
+        set setup [expr {min($setup, $slack)}]
+      }
+    }
+    set hold 1e9
+    set output [get_pins -quiet $register/QN]
+    if {[llength $output] && [get_property $output slack_min] ne ""} {
+      set hold [get_property $output slack_min]
+    }
+    lappend slacks $setup $hold
+  }
+  return $slacks
+}
+
+proc swap_hold_clocks {margin setup_margin} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set swapped 0
+  foreach endpoint $endpoints {
+    set register [get_full_name [get_cells -of_objects $endpoint]]
+    set load [get_pins -quiet $register/CLK]
+    while {[llength $load] && [get_property $endpoint slack_min] < $margin} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      if {![llength $driver]} break
+      set buffer [get_cells -of_objects $driver]
+      if {![string match BUF* [get_property $buffer ref_name]]} break
+      set registers [registers_behind $buffer $::env(ECO_HOLD_CLOCK_REGISTERS)]
+      if {![llength $registers]} break
+      set cell [get_property $buffer ref_name]
+      set faster [faster_cell $buffer]
+      if {$faster ne ""} {
+        set before [register_slacks $registers]
+        replace_cell $buffer $faster
+        set kept 1
+        foreach {setup hold} [register_slacks $registers] {setup_before hold_before} $before {
+          if {$setup < $setup_margin || $hold < min($margin, $hold_before)} {
+            set kept 0
+          }
+        }
+        if {!$kept} {
+          replace_cell $buffer $cell
+          break
+        }
+        dict set ::vt_swaps [[sta::sta_to_db_inst $buffer] getName] $faster
+        incr swapped
+      }
+      set load [get_pins -quiet [get_full_name $buffer]/A]
+    }
+    puts [format "vt swap: %s keeps %.1f ps of hold, %.1f ps of setup" [get_full_name $endpoint] \
+      [get_property $endpoint slack_min] [get_property $endpoint slack_max]]
+  }
+  puts "vt swap: $swapped clock buffers of registers under $margin ps of hold made faster"
+}
