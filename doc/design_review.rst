@@ -359,3 +359,70 @@ passed.
      - setup at SS at sign-off
      - passed: run r20, and run r21 of the release commit from an empty build, setup +7.8 ps at SS; the gate clock swaps cost about 1 ps of hold at ``s1_valid`` at FF
        (+5.6 ps, against +6.7 ps with a 10 ps margin), which shares ``vec_valid``'s input buffer
+
+Release 1.2: spare cells, and release 1.2.1: a change in metal only
+-------------------------------------------------------------------
+
+E1 to E5 came from a review of the change before any of it was built. E1 and E5 concern release 1.2.1, which is
+built on release 1.2's layout, and E4 joins the two. The status column gives the runs that have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Wiring spares on the routed database needs an incremental detailed route, and on this layout none has
+       come clean: run r08 crashed and then reported 1.34 million markers, runs r12 and r13 stood at 1,320 and
+       1,335 violations after the first pass, and one pass over the unchanged database reports 1,523 M1 and M2
+       markers that sign-off's DRC does not find. The router also moves neighbouring wires and clock trunks, so
+       skew could not be held.
+     - high
+     - Only the changed nets are routed, in a session from the DEF in which every other net is held as special
+       wiring, and the result is spliced into the changed layout. ``[frozen]`` holds the wires and vias of every
+       routing layer with only the changed nets excepted.
+     - ``frozen``, ``drc`` and ``routing`` at the sign-off of release 1.2.1, and its skew figure
+     - open: release 1.2.1 is not built yet
+   * - E2
+     - The tree builder stops on a dont_touch flop (ODB-0370). The tied-off spare flops would fail the floorplan
+       check (a flop without scan) and the placement check (unclocked clock pins in ``check_setup``) in CI.
+     - high
+     - Gates, tie cells and tie nets are dont_touch, the flops only fixed. Both checks count the spares apart by
+       name and fail on any other such flop or pin, and on a spare that is missing, moved, resized, untied,
+       driving a net or on a clock net. ``make spares`` repeats the spare checks on the final layout against the
+       placed design.
+     - ``check-floorplan`` and ``check-place`` in CI; ``check-floorplan-fault`` and ``check-place-fault`` (one
+       spare input untied, one spare flop on a leaf net of ``clk``, one group removed, one scan flop unclocked);
+       ``make spares`` and ``spares-fault`` (one group removed, one spare moved by a site)
+     - passed: both checks on the placed design of run r22 (and of its trial build, byte-identical), and both fault runs on the trial build; ``make spares`` on run r23's final layout (59 groups, 767 cells, every spare where placement left it); ``spares-fault`` on run r23's build
+   * - E3
+     - Half of each bank's logic sits in the strips between the bank SRAMs, up to the top of the core. With no
+       groups in the channels, a cell at the top of a strip lay about 86 um from a spare.
+     - medium
+     - Each channel gets a column of groups at the middle of its free rows, one at each grid row. The 15 um reach
+       is checked by query after placement and on the final layout.
+     - the reach in ``check-floorplan`` and ``make spares``, with a group removed in both fault runs
+     - passed: the farthest point of the rows lies 12.83 um from a group on the placed design of run r22 and on run r23's final layout; removing one group fails both checks
+   * - E4
+     - If the start layout is rebuilt on another machine and one cell lands a site away, the change is made on
+       that layout, ``[frozen]`` passes against it, and the metal fits no base layers that were made.
+     - medium to high
+     - Release 1.2 commits a digest of its base layers and pins (every instance with its master, origin and
+       orientation, every pin shape and the outline) with its generator, and a change in metal only starts from
+       a rebuilt layout only if ``make base-digest-check`` passes on it.
+     - ``make base-digest-check`` on the rebuilt start, and ``make base-digest-fault`` (one cell moved by a site)
+     - in part: ``views/levanzo_tkf.base.txt`` holds the digest of run r23's final layout, ``make base-digest-check`` passed on it and ``make base-digest-fault`` failed as it must; the digest is checked again by the clean run of release 1.2 and used by the build of release 1.2.1
+   * - E5
+     - One access is performed in a cycle and a write to ``ERROR`` is legal, so the set and the clear of the new
+       error bit never meet and the planned case for both in one cycle cannot be generated. The random writes to
+       ``ERROR`` carried only three bits and never cleared bit 3.
+     - low
+     - The specification states that set and clear never meet, that case is dropped, and the random writes carry
+       four bits.
+     - the generated cases of release 1.2.1
+     - open: release 1.2.1 is not built yet

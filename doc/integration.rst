@@ -4,7 +4,9 @@ Levanzo-TKF integration notes
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
 *Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r21, one clean ``make
-signoff`` of commit 255341e, and the views in ``views/`` come from run r20, which run r21 built byte-identical.
+signoff`` of commit 255341e, and its views came from run r20, which run r21 built byte-identical. The views now in
+``views/`` come from run r23, the flow with spare cells that release 1.2 will carry, which is not released yet;
+its ports, pins and outline are release 1.1's, and its clock insertion is 361.8 ps at SS.
 Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
 signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
 another run; runs r16 and r17 rebuilt the same layout with the same figures. Release 1.1 keeps the ports, pins,
@@ -273,6 +275,16 @@ Modes and scan in the specification. The eight chains are shifted at 100 MHz on 
 flops have only an inverted output. With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and
 ``rst_ring_n`` straight through, so the tester controls both resets directly. Each reset then reaches the ready and
 valid outputs of its domain through logic alone, and it is timed as an input with 50 ps outside.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 59 groups of spare cells (767 instances named ``spare_<column>_<row>_<function>``)
+for a late change in metal only, as the specification describes under Spare cells. Their inputs are tied low by
+a tie cell in each group and their outputs are open, so they have no function, draw only leakage and lie on no
+timing path. A chip-level equivalence check sees them as unobserved logic. The spare flops have no clock, so a
+four-state simulation shows them unknown for the whole run, and a chip's check of unclocked registers must count
+them apart by name, as the block's own checks do.
 
 Timing at the top
 -----------------

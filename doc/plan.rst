@@ -1355,4 +1355,5 @@ resets that begin once a scan has loaded the vector length register, and the flo
 and 25), and the query read in the cycle before each lane load (survivor 16) are assertions bound into the
 testbench over its twelve runs. ``make mutant-standin-fault`` fails on a defect for each fact.
 
-The README lists every target against its measured figure and the items still open.
+The README lists the current release's targets against its measured figures and the items still open, and
+*Levanzo-TKF release history* gives the figures of each release and what it closed.

@@ -19,17 +19,17 @@ levanzo_tkf,bench_stream_beats,4800
 levanzo_tkf,bench_stream_cycles,4800
 levanzo_tkf,bench_window_end_ns,4800
 levanzo_tkf,bench_window_start_ns,284
-levanzo_tkf,cell_area_um2,9162.23
+levanzo_tkf,cell_area_um2,9249.09
 levanzo_tkf,core_area_um2,28927.2
 levanzo_tkf,die_area_um2,30456.1
 levanzo_tkf,excepted_endpoints,1180
 levanzo_tkf,exceptions,12
-levanzo_tkf,hold_slack_ns,0.005572
+levanzo_tkf,hold_slack_ns,0.003748
 levanzo_tkf,max_delays_ns,0.941
 levanzo_tkf,period_ns,0.941
-levanzo_tkf,power_mw,25.4435
-levanzo_tkf,setup_slack_ns,0.007834
+levanzo_tkf,power_mw,25.4914
+levanzo_tkf,setup_slack_ns,0.008976
 levanzo_tkf,stream_efficiency,1
 levanzo_tkf,synth_cells,59605
 levanzo_tkf,timed_endpoints,52389
-levanzo_tkf,wire_length_um,490991
+levanzo_tkf,wire_length_um,487053

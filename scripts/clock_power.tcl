@@ -374,8 +374,15 @@ set register_kinds [dict create]
 set ring_registers 0
 set moving {}
 set register_units 0
+set spare_flops 0
 dict for {name clock_pin} $registers {
   set source [clock_source $clock_pin]
+  # the spare flops' clock pins are tied low
+  if {$source eq "" && [regexp {^spare_[a-z0-9]+_[0-9]+_flop$} $name]} {
+    incr spare_flops
+    set registers [dict remove $registers $name]
+    continue
+  }
   if {[string match "gate *" $source]} {
     dict set register_kinds $name gated
   } elseif {[string match "port *" $source]} {
@@ -556,4 +563,5 @@ puts "clock power ($::env(RUN)): data pins of registers and SRAMs held for the c
 puts [format "clock power (%s): %d tree cells, %.4f mW against the units' %.4f mW, %d ungated registers (%d on clk_ring)" \
   $::env(RUN) [llength $tree] [expr {$tree_total * 1e3}] $units_tree [lindex [dict get $register_figures ungated] 0] \
   $ring_registers]
+puts "clock power ($::env(RUN)): $spare_flops unclocked spare flops left out"
 puts "PASS clock power: by part of the tree in $::env(RESULT)"

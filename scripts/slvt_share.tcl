@@ -26,6 +26,7 @@ if {[info exists ::env(SLVT_FAULT)] && $::env(SLVT_FAULT)} {
     set name [[$inst getMaster] getName]
     if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base]} {
       set twin [$db findMaster ${base}SL]
+      $inst setDoNotTouch 0
       if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         incr swapped
       }
