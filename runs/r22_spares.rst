@@ -75,9 +75,10 @@ buffer and every one of them keeps the setup margin and its output hold. Trials 
 
 The 32-register trial swapped buffers in the shared tree, and with them the clock of the landing gates' enables.
 Inside the ECO session the timer's summary after the new step reads a worst setup of -1164 ps and a setup TNS of
--206 ns, while every path group's worst path meets, and a fresh session on the swapped database reads +12.5 ps
-with no negative slack. The summary line after the step is not trusted for that reason, and the hold gate, which
-reads the database afresh, judges the result.
+-206 ns, while a path search in the same session (``find_timing_paths`` sorted by slack) finds the worst endpoint
+at +12.0 ps, the enable of ``u_vec_in/land_group[5].u_gate/u_icg``, and a fresh session on the swapped database
+reads +12.5 ps with no negative slack. The summary's worst slack and TNS are stale after the step's reverted
+swaps, so that line is not trusted, and the hold gate, which reads the database afresh, judges the result.
 
 Sign-off of run r23
 -------------------

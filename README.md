@@ -115,5 +115,5 @@ Each row gives its attempts, and `doc/releases.rst` (Release 1.1, Open) the deta
 - The router's own count cannot judge an incremental detailed route on this layout (run r13), so fixes that change
   wires go in ahead of routing.
 - The layout picture draws M2 to M4 as one routing density, and does not mark the spares.
-- Inside the ECO session the timer's summary after the hold-clock step reads -1164 ps of setup, while a fresh
-  session reads +12.5 ps (`runs/r22_spares.rst`).
+- After the ECO stage's hold-clock step the timer's summary reads a stale -1164 ps of setup, while path searches
+  read +12.0 ps (`runs/r22_spares.rst`).
