@@ -484,7 +484,8 @@ Registers are 16 bits wide at 8-bit word addresses.
      - ``ERROR``
      - W1C
      - 0x0000
-     - [0] ``BAD_OPCODE``, [1] ``BAD_QUERY``, [2] ``BAD_SCAN``, sticky. Other bits read 0
+     - [0] ``BAD_OPCODE``, [1] ``BAD_QUERY``, [2] ``BAD_SCAN``, [3] ``BAD_ADDRESS`` (from release 1.2.1 on,
+       0 in earlier releases), sticky. Other bits read 0
    * - 0x04
      - ``LAST_STATUS``
      - RO
@@ -526,10 +527,10 @@ is registered, so it shows whether the scan was streaming in the previous cycle.
 running and bit 1 is clear. It is therefore also set in the first two cycles of a scan and while the trailer of an
 illegal descriptor is pending. A running scan always shows bit 1 or bit 2.
 
-A write of 1 to an ``ERROR`` bit clears it. Each counter is 32 bits wide. A read of LO returns bits 15:0 and
-captures bits 31:16 in a shadow of that counter, which the next read of HI returns. The shadow changes only on a
-read of LO and is 0 after a core reset. A write to LO clears the counter whatever the data, and leaves the shadow
-unchanged.
+A write of 1 to an ``ERROR`` bit clears it, and the response to a write of ``ERROR`` carries the register after the
+write. Each counter is 32 bits wide. A read of LO returns bits 15:0 and captures bits 31:16 in a shadow of that
+counter, which the next read of HI returns. The shadow changes only on a read of LO and is 0 after a core reset. A
+write to LO clears the counter whatever the data, and leaves the shadow unchanged.
 
 ``INSERTS`` counts exactly the inserts that a bank performs. In index order within a bank, a vector whose score
 reaches THRESHOLD is inserted when fewer than K entries are held or when its key beats the K-th best key held, so
@@ -542,9 +543,12 @@ low after the final beat of a scan was not offered. In bench run limits at 32 la
 every vector passing took 1,600 beats in 2,747 cycles and stalled in 1,147 of them, and the 128-dimension scan with
 every vector passing never stalled after its first beat.
 
-A write to an RO register and any access to an address not listed (0x07, 0x10 to 0xFF) has no effect and is
-answered ``BAD_ADDRESS`` with data 0. A core reset returns all registers to their reset values, and a ring reset
-changes none.
+A write to an RO register and any access to an address not listed (0x07, 0x10 to 0xFF) is answered ``BAD_ADDRESS``
+with data 0. It changes no register but ``ERROR.BAD_ADDRESS``, which is set in the cycle in which the core performs
+the access, so a read of ``ERROR`` that follows its answer returns the bit set. Requests answered ``BUSY`` or
+``CORE_RESET`` and dropped requests are not performed and leave the bit unchanged. Before release 1.2.1 such an
+access changes no register. A core reset returns all registers to their reset values, ``BAD_ADDRESS`` included, and
+a ring reset changes none.
 
 Error and status codes
 ----------------------
@@ -593,7 +597,7 @@ Error and status codes
      - the core is in reset or was reset while the request was outstanding
    * - 3
      - ``BAD_ADDRESS``
-     - address not listed, or a write to an RO register, nothing performed
+     - address not listed, or a write to an RO register. Only ``ERROR.BAD_ADDRESS`` is set
 
 Concurrent requests
 -------------------
@@ -675,7 +679,12 @@ checker must accept either outcome.
        clear discards the inserts of the cycle before it, and those of the cycle of the clear are counted after
        it.
    * - a core set and a ring clear of one ``ERROR`` bit in the same cycle
-     - The set wins and the bit stays 1. The response to the write returns ``ERROR`` with that bit set.
+     - The set wins and the bit stays 1. The response to the write returns ``ERROR`` with that bit set. This
+       holds for bits 0 to 2. ``BAD_ADDRESS`` is set only by an access that is answered ``BAD_ADDRESS``, the core
+       performs one access in a cycle, and a write to ``ERROR`` is legal, so its set and clear never meet.
+   * - a ring read of ``ERROR`` after an access answered ``BAD_ADDRESS``
+     - The read returns ``BAD_ADDRESS`` set, unless a write of 1 to bit 3 or a core reset came between. The node
+       performs its accesses one at a time in the order in which it takes them, so this order is fixed.
    * - two ring writes to ``CONTROL`` or ``SCRATCH``
      - Only the ring writes these registers, and the node performs one request at a time in the order in which it
        takes them, so no two writes meet. A read returns the value of the last write performed.
@@ -719,7 +728,8 @@ reset. At the ports a reset shows as follows.
   was performed, but the reset returns every register to its reset value, so no effect of the access remains.
 * ``rst_ring_n`` takes effect two or three ``clk_ring`` edges after it falls. ``ring_out_valid`` is then low, and
   words held in the node or arriving during the reset are lost. A request that is outstanding when the ring reset
-  arrives gets no response, and it is performed at most once.
+  arrives gets no response, and it is performed at most once. If it is a write to an RO register or an
+  access to an address not listed, ``ERROR.BAD_ADDRESS`` can therefore be set or not.
 * The node leaves reset two or three ``clk_ring`` edges after ``rst_ring_n`` rises. The ring master must send no
   word to the node until three ``clk_ring`` cycles after ``rst_ring_n`` rises, because a frame whose header arrived
   during the reset would have its data word taken for a header.
