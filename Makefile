@@ -73,6 +73,8 @@ $(DIGESTS)/%: FORCE
 	@{ sha256sum $(INPUTS_$*) && echo "$(CELLS_$*) $(THREADS)"; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* has new inputs"; fi
 
+include eco/eco.mk
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb

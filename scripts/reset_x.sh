@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: reset_x.sh rtl|NETLIST OUTPUT_DIR [PLUSARGS...]
+# usage: reset_x.sh rtl|DESIGN_JSON|NETLIST OUTPUT_DIR [PLUSARGS...]
 set -o pipefail
 
 design=$1
@@ -11,8 +11,14 @@ fail() {
   exit 1
 }
 
+# rtl is the design file at the root. any design file names its sources from the root.
 label=$design
-[ "$design" = rtl ] || label=$(basename "$design")
+design_json=
+case $design in
+  rtl) design_json=$(dirname "$0")/../design.json ;;
+  *.json) design_json=$design ;;
+  *) label=$(basename "$design") ;;
+esac
 [ -n "$output" ] || fail "no output folder given"
 for tool in python3 iverilog vvp; do
   command -v $tool > /dev/null || fail "$tool is not installed"
@@ -24,9 +30,9 @@ root=$here/..
 # the RTL instantiates kit cells too, in its clock-gate wrapper
 python3 "$here/cell_models.py" icarus "$output/cells_icarus.v" || fail "no cell models"
 
-if [ "$design" = rtl ]; then
-  sources=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json can't be read"
+if [ -n "$design_json" ]; then
+  sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+    || fail "$design_json can't be read"
   files=()
   for file in $sources; do
     files+=("$root/$file")

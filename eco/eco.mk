@@ -1,0 +1,65 @@
+# included by the Makefile once BUILD, DIGESTS and CHECKS are set
+
+# Release 1.2.1 changes function by patches on a copy of release 1.2's sources, which stay as they are so that
+# make still rebuilds release 1.2's layout. The copy has its own design file, and its cases come from its patched
+# generator.
+ECO = $(BUILD)/eco
+ECO_TREE = $(ECO)/tree
+ECO_PATCHES = eco/tkf_csr.patch eco/tkf_model.patch eco/gen_cases.patch
+ECO_SOURCES = design.json $(RTL) model/tkf_model.py tests/gen_cases.py $(wildcard tests/*.sv) $(wildcard tb/*.sv) \
+	$(wildcard sim/*.sv)
+INPUTS_eco_tree = $(ECO_PATCHES) $(ECO_SOURCES) eco/tree_design.py
+
+# a patch that needs fuzz, is applied already or leaves a reject stops the build
+ECO_APPLY = for patch in $(2); do \
+		patch -d $(1) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+
+.PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault
+
+eco-tree: $(ECO_TREE)/design.json
+
+$(ECO_TREE)/design.json: $(DIGESTS)/eco_tree
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/tests
+	cp -r rtl model tb sim $(ECO_TREE)
+	cp tests/gen_cases.py tests/*.sv $(ECO_TREE)/tests
+	$(call ECO_APPLY,$(ECO_TREE),$(ECO_PATCHES))
+	python3 $(ECO_TREE)/tests/gen_cases.py > $(ECO)/gen_cases.log
+	python3 eco/tree_design.py design.json $(ECO_TREE) > $@.new
+	mv $@.new $@
+
+# the copy's cases against what its generator writes now
+eco-cases-check: eco-tree
+	python3 $(ECO_TREE)/tests/gen_cases.py --check
+
+# no control output unknown after reset, on the patched RTL
+eco-reset-x: eco-tree
+	scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_rtl
+
+eco-checks: eco-cases-check eco-reset-x
+
+eco-faults: eco-patch-fault eco-cases-fault eco-reset-x-fault
+
+# the register patch on a copy in which the line that declares error_q has changed must not apply
+eco-patch-fault:
+	rm -rf $(ECO)/patch_fault
+	mkdir -p $(ECO)/patch_fault
+	cp -r rtl $(ECO)/patch_fault
+	sed -i "s/logic \[2:0\] *error_q;/logic [2:0] error_q ;/" $(ECO)/patch_fault/rtl/tkf_csr.sv
+	! ( $(call ECO_APPLY,$(ECO)/patch_fault,eco/tkf_csr.patch) ) > $(ECO)/patch_fault.log 2>&1
+	grep -q "FAILED" $(ECO)/patch_fault.log
+
+# one step of the ring run changed in a copy of the cases must be found
+eco-cases-fault: eco-tree
+	rm -rf $(ECO)/cases_fault
+	cp -r $(ECO_TREE)/tests/cases $(ECO)/cases_fault
+	sed -i "\$$s/^0/1/" $(ECO)/cases_fault/ring/steps.hex
+	! python3 $(ECO_TREE)/tests/gen_cases.py --check --out $(ECO)/cases_fault > $(ECO)/cases_fault.log 2>&1
+	grep "^cases out of date: ring/steps.hex$$" $(ECO)/cases_fault.log
+
+# a reset that is never asserted leaves the patched RTL unknown
+eco-reset-x-fault: eco-tree
+	@mkdir -p $(CHECKS)
+	! scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_fault +no_reset > $(CHECKS)/eco_reset_x_fault.log 2>&1
+	grep "^FAIL reset x .*unknown" $(CHECKS)/eco_reset_x_fault.log
