@@ -217,7 +217,7 @@ early: place
 lock-design-bench: $(RESULTS)/power_sources.toml
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: lock-design-bench check-place early check-floorplan check-floorplan-fault check-place-fault
+ci: lock-design-bench eco-lock-design-bench check-place early check-floorplan check-floorplan-fault check-place-fault
 
 # the whole sign-off and the own checks on the final layout; both run, and either failing fails the target
 signoff: final views

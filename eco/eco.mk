@@ -15,7 +15,10 @@ ECO_APPLY = for patch in $(2); do \
 		patch -d $(1) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
 	done
 
-.PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault
+ECO_CONFIG = signoff/levanzo_tkf_eco.toml
+
+.PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault \
+	eco-lock-design-bench
 
 eco-tree: $(ECO_TREE)/design.json
 
@@ -38,6 +41,10 @@ eco-reset-x: eco-tree
 	scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_rtl
 
 eco-checks: eco-cases-check eco-reset-x
+
+# the configuration takes release 1.2's power sources, which the floorplan writes
+eco-lock-design-bench: eco-tree $(RESULTS)/power_sources.toml
+	signoff run $(ECO_CONFIG) --only lock,design,bench
 
 eco-faults: eco-patch-fault eco-cases-fault eco-reset-x-fault
 

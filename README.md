@@ -73,11 +73,11 @@ The project needs these installed tools:
 - SBY with Yosys's ABC and Z3, for the mutant stand-in
 - KLayout with NumPy in its Python, for the layout picture
 
-`.ci/run` installs make, Python 3 with PyYAML and GNU time where they are missing.
+`.ci/run` installs make, patch, Python 3 with PyYAML and GNU time where they are missing.
 
 | Target | Does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with `check-place` (every endpoint constrained, every constraint matched, legal macros, connected supplies, spares whole), `early`, and `check-floorplan`, each with its fault run |
+| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, lock, design and bench of release 1.2.1 (`make eco-tree`), the flow through placement with `check-place` (every endpoint constrained, every constraint matched, legal macros, connected supplies, spares whole), `early`, and `check-floorplan`, each with its fault run |
 | `make signoff` | builds `final` and `views`, runs the whole sign-off with `--record` (writes `runs/signoff.csv`), then `make checks` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage and those ahead of it |
 | `make views` | hand-off views in `build/views`, listed in `doc/integration.rst` |
