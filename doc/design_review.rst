@@ -424,5 +424,8 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
      - low
      - The specification states that set and clear never meet, that case is dropped, and the random writes carry
        four bits.
-     - the generated cases of release 1.2.1
-     - open: release 1.2.1 is not built yet
+     - the generated cases of release 1.2.1 (``make eco-tree``) in the bench of ``signoff/levanzo_tkf_eco.toml``:
+       each kind of refused access, the clear by a write of 1, a core reset in mid-traffic and ring resets that keep
+       the bit
+     - passed: all twelve runs pass on the patched RTL, and five fail on release 1.2's register block. The random
+       writes carry four bits, but in seeds 1 and 2 none clears bit 3, which the ``ring`` run does

@@ -1254,6 +1254,76 @@ The four-state reset simulation checks that ``vec_ready``, ``cmd_ready``, ``res_
 ``ring_out_valid`` stay known after reset, with random inputs. It leaves ``scan_out`` out, because in
 ``func`` the port shows the last flop of a chain, which can hold data that no reset clears.
 
+Release 1.2.1
+~~~~~~~~~~~~~
+
+Release 1.2.1 adds ``ERROR`` bit 3, ``BAD_ADDRESS`` (*Levanzo-TKF interface*, Register map), and is made in metal
+only on release 1.2's layout. The register block already decides for its answer whether a performed access is
+legal, so the change is one flop with its next state, set by a performed access that is not legal and cleared by a
+write of 1 to bit 3 or by a core reset, and bit 3 of the read and write data of ``ERROR``.
+
+The sources of release 1.2 stay as they are, so that make still rebuilds its layout. The change is held as three
+patches in ``eco/``, on the register block, the model and the case generator. ``make eco-tree`` copies the RTL, the
+model, the generator, the testbenches and the SRAM models to ``build/eco/tree``, applies the patches, and stops if
+one needs fuzz or leaves a reject. It then generates the cases again with the patched generator and writes the
+copy's design file, whose paths lead from the project's root into the copy. The testbench opens
+``tests/cases/NAME`` from the root, so each run names its case by a path into the copy
+(``+test=../../build/eco/tree/tests/cases/ring``), and sign-off still names the run after the case. The copy is
+made again only when a patch or a copied source changes. ``signoff/levanzo_tkf_eco.toml`` judges release 1.2.1 on
+that design file with the same locked limits. ``make eco-cases-check`` compares the copy's cases with what its
+generator writes, ``make eco-reset-x`` runs the four-state reset simulation on the patched RTL, and
+``make eco-faults`` shows each of these and the patch step failing on a bad input. CI runs lock, design and bench of
+release 1.2.1 (``make eco-lock-design-bench``).
+
+The cases of release 1.2.1 differ from those of release 1.2 in their steps alone. A read of ``ERROR`` during
+traffic must show the bit, because only the ring's own accesses set it and the node performs them in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Steps for ``BAD_ADDRESS``
+   * - ``ring``
+     - legal accesses that leave the bit clear, then writes to ``ID``, ``STATUS``, ``INSERTS_HI``, 0x07 and 0x80
+       and reads of 0x07, 0x10 and 0xFF, each followed by a read of ``ERROR``, a write of 0x7 whose response keeps
+       the bit, and a write of 0x8 that clears it
+   * - ``reset_core``
+     - the bit set before a scan and again while it streams, then the core reset in mid-stream, and set again
+       before the core reset in mid-drain, each reset followed by a read of ``ERROR`` as 0
+   * - ``reset_ring``
+     - the bit set before two ring resets and the ring reset sweep during a scan, and again before a ring reset
+       during a drain, each followed by reads with the bit set
+   * - ``reset_both``
+     - the bit set before each of the three pairs of resets, and read as 0 after it
+   * - ``random`` (seeds 1 and 2)
+     - reads of random addresses set the bit, and the random writes to ``ERROR`` carry four bits
+
+The set and the clear of the bit never meet, so no case holds them in one cycle. The locked testbench sends its
+``BUSY`` and dropped requests and its ring reset sweep to ``SCRATCH`` only, and probes a core reset with reads of
+``ID``, so no case shows that a refused access answered ``BUSY`` or ``CORE_RESET``, or dropped, leaves the bit
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Result of release 1.2.1
+   * - bench runs
+     - all twelve pass on the patched RTL. With release 1.2's register block, ``ring``, ``reset_core``,
+       ``reset_ring`` and both ``random`` runs fail
+   * - coverage
+     - 100% of lines (958), 99.5% of branches (378 of 380), the same two branches unreached
+   * - mutants
+     - 25 of 30 (83.3%), 17 of 20 in control logic (85%), the draw and survivors of release 1.2, none of them in
+       the new logic
+   * - defects of the new bit made by hand
+     - nine of ten fail the bench. The tenth sets the bit for a refused request whose access a ring reset cuts,
+       which the interface leaves open
+   * - four-state reset
+     - no control output unknown after reset on the patched RTL
+
 Measured results
 ~~~~~~~~~~~~~~~~
 
