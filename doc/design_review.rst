@@ -399,7 +399,7 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
      - ``check-floorplan`` and ``check-place`` in CI; ``check-floorplan-fault`` and ``check-place-fault`` (one
        spare input untied, one spare flop on a leaf net of ``clk``, one group removed, one scan flop unclocked);
        ``make spares`` and ``spares-fault`` (one group removed, one spare moved by a site)
-     - passed: both checks on the placed design of run r22 (and of its trial build, byte-identical), and both fault runs on the trial build; ``make spares`` on run r23's final layout (59 groups, 767 cells, every spare where placement left it); ``spares-fault`` on run r23's build
+     - passed: both checks on the placed design of run r22 (and of its trial build, byte-identical), and both fault runs on the trial build; ``make spares`` on the final layouts of runs r23 and r24 (59 groups, 767 cells, every spare where placement left it); ``spares-fault`` on the builds of runs r23 and r24
    * - E3
      - Half of each bank's logic sits in the strips between the bank SRAMs, up to the top of the core. With no
        groups in the channels, a cell at the top of a strip lay about 86 um from a spare.
@@ -407,7 +407,7 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
      - Each channel gets a column of groups at the middle of its free rows, one at each grid row. The 15 um reach
        is checked by query after placement and on the final layout.
      - the reach in ``check-floorplan`` and ``make spares``, with a group removed in both fault runs
-     - passed: the farthest point of the rows lies 12.83 um from a group on the placed design of run r22 and on run r23's final layout; removing one group fails both checks
+     - passed: the farthest point of the rows lies 12.83 um from a group on the placed design of run r22 and on the final layouts of runs r23 and r24 (release 1.2); removing one group fails both checks
    * - E4
      - If the start layout is rebuilt on another machine and one cell lands a site away, the change is made on
        that layout, ``[frozen]`` passes against it, and the metal fits no base layers that were made.
@@ -416,7 +416,7 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
        orientation, every pin shape and the outline) with its generator, and a change in metal only starts from
        a rebuilt layout only if ``make base-digest-check`` passes on it.
      - ``make base-digest-check`` on the rebuilt start, and ``make base-digest-fault`` (one cell moved by a site)
-     - in part: ``views/levanzo_tkf.base.txt`` holds the digest of run r23's final layout, ``make base-digest-check`` passed on it and ``make base-digest-fault`` failed as it must; the digest is checked again by the clean run of release 1.2 and used by the build of release 1.2.1
+     - in part: ``views/levanzo_tkf.base.txt`` holds the digest of run r23's final layout; run r24, the clean run of release 1.2, rebuilt a layout whose digest equals it (``make base-digest-check`` passed), and ``make base-digest-fault`` failed as it must on both builds; the build of release 1.2.1 has not used it yet
    * - E5
      - One access is performed in a cycle and a write to ``ERROR`` is legal, so the set and the clear of the new
        error bit never meet and the planned case for both in one cycle cannot be generated. The random writes to

@@ -4,9 +4,9 @@ Levanzo-TKF integration notes
 Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel of the expander. Ports, formats
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
 *Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r21, one clean ``make
-signoff`` of commit 255341e, and its views came from run r20, which run r21 built byte-identical. The views now in
-``views/`` come from run r23, the flow with spare cells that release 1.2 will carry, which is not released yet;
-its ports, pins and outline are release 1.1's, and its clock insertion is 361.8 ps at SS.
+signoff`` of commit 255341e, and its views came from run r20, which run r21 built byte-identical. Release 1.2 adds spare
+cells. Its views in ``views/`` came from run r23, and run r24, the clean run of release 1.2, built them
+byte-identical. Its ports, pins and outline are release 1.1's, and its clock insertion is 361.8 ps at SS.
 Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
 signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
 another run; runs r16 and r17 rebuilt the same layout with the same figures. Release 1.1 keeps the ports, pins,

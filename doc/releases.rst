@@ -2,24 +2,27 @@ Levanzo-TKF release history
 ===========================
 
 A release of Levanzo-TKF is one commit of this repository, checked by one ``make signoff`` of its flow from an
-empty build. Each release stays buildable from its commit. Releases 1.0 and 1.1 both read SIGNOFF OPEN with the
-mutant draw as the only open check, so neither is signed off. The figures of each run stand in its record under
+empty build. Each release stays buildable from its commit. Releases 1.0, 1.1 and 1.2 all read SIGNOFF OPEN with
+the mutant draw as the only open check, so none is signed off. The figures of each run stand in its record under
 ``runs/``, and ``runs/runs.rst`` lists the runs.
 
-Release 1.2, not released
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds 59 groups of spare cells to the base layers, so that a late change of function can be made in the
-metal layers alone (*Levanzo-TKF specification*, Spare cells). Function, RTL, ports, pins, outline, macros, clock
-structure and the locked testbench stay as in release 1.1. The flow of commit 6ed4fc0 ran from an empty build as
-run r22 and stopped at the ECO stage's hold gate, and commit 92487d4 adds an ECO step that clocks such registers
-earlier. Run r23 ran that flow from the ECO stage on, on run r22's build. Its sign-off failed only ``rebuilt``,
-because the committed views were release 1.1's, and kept the mutant row open. Its views, the digest of its base
-layers and pins (``views/levanzo_tkf.base.txt``) and ``runs/signoff.csv`` are committed. Against run r21 the
-block has 710 more cells (767 spares), 0.2 uW of spare leakage, idle, one-beat-in-four and full-rate power within
-2%, insertion 6.7 ps lower, setup 1.2 ps better, and two figures worse by more than 2%, which stand in
-``signoff/pending``: skew 73.6 ps against 70.5 ps and hold at FF +3.7 ps against +5.6 ps. The record is
-``runs/r22_spares.rst``. The release needs one clean run of its commit.
+Release 1.2 is the commit that adds ``runs/r24_release_1_2.rst``, the record of run r24. It adds 59 groups of
+spare cells (767 cells) to the base layers, so that a late change of function can be made in the metal layers
+alone (*Levanzo-TKF specification*, Spare cells). Function, RTL, ports, pins, outline, macros, clock structure,
+the locked testbench and its cases stay as in release 1.1. The spare groups come from commit 6ed4fc0, and commit
+92487d4 adds the ECO stage's step that clocks a register under the hold margin earlier by faster tree buffers.
+
+Run r24 is one ``make signoff`` of commit 8cec564 from an empty build, and the release commit changes no file that
+a flow stage reads. It reads SIGNOFF OPEN with 28 checks passed and the mutant draw as its only open item, and
+``make checks`` and every fault run passed. It rebuilt run r23's layout: the views, ``runs/signoff.csv``, the power
+reports and the digest of the base layers and pins (``views/levanzo_tkf.base.txt``) came out equal to the
+committed files. Against run r21 the block has 710 more cells, 0.2 uW of spare leakage, idle, one-beat-in-four and
+full-rate power within 2% (1.80, 6.13 and 18.60 mW), insertion 6.7 ps lower and setup 1.2 ps better. Two figures
+are worse by more than 2% and stand in ``signoff/pending``: skew, 73.6 ps against 70.5 ps, and hold at FF, +3.7 ps
+against +5.6 ps. Runs r22 and r23 (record ``runs/r22_spares.rst``) brought the flow there.
 
 Release 1.1
 -----------

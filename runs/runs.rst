@@ -239,30 +239,40 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 0
      - 9,249
      - 67,092 final
+   * - r24 (32 lanes)
+     - 8cec564, release 1.2, one ``make signoff`` in the project's checkout from an empty build
+     - GDS, sign-off and views, the same as run r23's; met but for the mutant draw
+     - +9.0 (signoff)
+     - 0
+     - +3.7 (signoff)
+     - 0
+     - 0
+     - 9,249
+     - 67,092 final
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
 ``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst``,
 ``r13_hold_pass.rst``, ``r14_port_clock_hops.rst``, ``r16_clean_signoff.rst``, ``r17_release.rst``,
 ``r18_release_1_1_trial.rst``, ``r20_release_1_1.rst`` (runs r19 and r20), ``r21_release_1_1.rst`` and
-``r22_spares.rst`` (runs r22 and r23). Run r15, a second
+``r22_spares.rst`` (runs r22 and r23) and ``r24_release_1_2.rst``. Run r15, a second
 clean clone of a40870d started as a reproducibility check and stopped in its detailed route, is described in the
 record of run r14. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
 
 ``signoff.csv`` holds the figures written by ``signoff run --record`` from ``make signoff``: first by run r14 at
 0612281, then identically by run r16 at 378c411, then by run r17, the release run of release 1.0 at 7cb8047, and
-then by run r20, and identically by run r21, the clean run of release 1.1 at 255341e. ``clock_probe_r13.txt`` is the table of ``make clock-probe`` on the
+then by run r20, and identically by run r21, the clean run of release 1.1 at 255341e, then by run r23, and
+identically by run r24, the clean run of release 1.2 at 8cec564. ``clock_probe_r13.txt`` is the table of ``make clock-probe`` on the
 databases of run r13, and ``clock_power_idle_r17.txt`` and ``clock_power_idle_r20.txt`` the idle clock power of
 runs r17's and r20's final netlists by part of the tree (``make clock-power``). ``power_by_unit_idle.txt``,
 ``power_by_unit_quarter.txt`` and ``power_by_unit_workload.txt`` are run r17's power by unit, and the files of the
 same names ending in ``_r20`` run r20's, each written by ``make power`` (``scripts/power.sh``); run r21 wrote
 the same four files byte for byte. The files ending in ``_r23`` are run r23's, with the spares in a row of their
 own, and ``clock_power_idle_r23.txt`` comes from ``make clock-power`` on run r23's build after the spare flops were
-counted apart.
+counted apart. Run r24 wrote the same four files byte for byte.
 
-``layout.png`` is the final GDS of run r20 (run r21's has the same content; run r23's picture, with spares, is
-not committed, because release 1.2 is not released), drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r24 (release 1.2, with the spare groups), drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): the routing density of M2 to M4 in blue and the wires of M5, M6 and M7 in their own colours over
 a dimmed supply grid, the five SRAM macros outlined with their instance names (the query SRAM west, the four bank
 SRAMs upright under the top edge), and the pin groups labelled on their edges.

@@ -12,44 +12,45 @@ capture) and `shift` (scan shift at 100 MHz). Ports and registers are specified 
 in `doc/plan.rst` and the rules for the chip in `doc/integration.rst`.
 
 The block is one flat hard macro in ASAP7, written in SystemVerilog. It holds five SRAM macros, the 64x256 query
-memory and a 256x128 heap memory for each bank. In run r21 the die is 219.456 x 138.780 um (30,456.1 um2), with
-66,382 cells in the final layout (59,605 synthesized).
+memory and a 256x128 heap memory for each bank. In run r24 the die is 219.456 x 138.780 um (30,456.1 um2), with
+67,092 cells in the final layout (59,605 synthesized, and 767 spare cells in 59 groups).
 
 ![Routed layout of levanzo_tkf](runs/layout.png)
 
-*The routed block, drawn by `make picture` from the GDS of run r21.*
+*The routed block, drawn by `make picture` from the GDS of run r24.*
 
 ## Targets
 
-The current release is 1.1 (commit 3af8044). Its figures come from run r21, one `make signoff` of commit 255341e
-from an empty build, since the release commit changes no file that a flow stage reads. Timing is sign-off's on
-extracted wires, and power comes from the power runs on the final netlist at the typical corner. The SRAM models
-are typical only, so SRAM power is an estimate.
+The current release is 1.2, the commit that adds `runs/r24_release_1_2.rst`. Its figures come from run r24, one
+`make signoff` of commit 8cec564 from an empty build, since the release commit changes no file that a flow stage
+reads. Timing is sign-off's on extracted wires, and power comes from the power runs on the final netlist at the
+typical corner. The SRAM models are typical only, so SRAM power is an estimate.
 
 | Figure | Target | Measured | Run |
 |---|---|---|---|
-| setup at SS, func and capture | 941 ps with 5% OCV, and no worse than +7.3 ps | +7.8 ps | r21 |
-| setup at SS, shift | 10 ns | +80.6 ps | r21 |
-| hold at FF | met, and no worse than +5.8 ps | +5.6 ps, release target missed | r21 |
-| clock insertion at SS | at most 300 ps | 368.5 ps, missed | r21 |
-| clock skew at SS | at most 70 ps | 70.5 ps, missed | r21 |
-| port registers from the mean | 47.05 ps, and at most 37 ps | 34.9 ps (capture at SS) | r21 |
-| clock-pin slew at TT | at most 60 ps | 25.9 ps (the SDC sets no clock-path limit) | r21 |
-| idle standard-cell power | 15% of full rate, and at most 1.2 mW | 9.52% (1.77 mW), release target missed | r21 |
-| one beat in four | 40% of full rate, and at most 6.11 mW | 32.83% (6.09 mW) | r21 |
-| full-rate standard-cell power | at most 18.56 mW | 18.54 mW | r21 |
-| SRAM estimate at idle | at most 3.6 mW | 3.50 mW | r21 |
-| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles) | r21 |
-| static IR drop | at most 2% per rail | 0.43% on VDD | r21 |
-| starting utilization | 54% +- 1 point | 53.90% (56.87% at the end) | r21 |
-| SLVT share | at most 25% | 0.88% | r21 |
-| die area | at most 30,457 um2 | 30,456.1 um2 | r21 |
-| DRC, LVS | clean | clean | r21 |
-| mutants caught, all / control | 85% / 70% | 83.3%, open / 85.0% | r21 |
-| stages that name an instance | none | none | r21 |
+| setup at SS, func and capture | 941 ps with 5% OCV, and no worse than +7.8 ps | +9.0 ps | r24 |
+| setup at SS, shift | 10 ns | +102.0 ps | r24 |
+| hold at FF | met, and within 2% of +5.6 ps | +3.7 ps, release target missed | r24 |
+| clock insertion at SS | within 2% of 368.5 ps | 361.8 ps | r24 |
+| clock skew at SS | within 2% of 70.5 ps | 73.6 ps, missed | r24 |
+| port registers from the mean | 47.05 ps, and within 2% of 34.9 ps | 35.2 ps (capture at SS) | r24 |
+| clock-pin slew at TT | at most 60 ps | 26.2 ps (the SDC sets no clock-path limit) | r24 |
+| idle standard-cell power | 15% of full rate, and within 2% of 1.77 mW | 9.68% (1.80 mW) | r24 |
+| one beat in four | 40% of full rate, and within 2% of 6.09 mW | 32.93% (6.13 mW) | r24 |
+| full-rate standard-cell power | within 2% of 18.54 mW | 18.60 mW | r24 |
+| SRAM estimate at idle | at most 3.6 mW | 3.50 mW | r24 |
+| spare groups | every row point within 15 um | 59 groups, 767 cells, 12.83 um, 0.2 uW | r24 |
+| stream efficiency, 128 dimensions | at least 0.99 | 1.00 (4,800 beats in 4,800 cycles) | r24 |
+| static IR drop | at most 2% per rail | 0.46% on VDD | r24 |
+| starting utilization | 54% +- 1 point | 53.90% (57.17% at the end) | r24 |
+| SLVT share | at most 25% | 0.90% | r24 |
+| die area | at most 30,457 um2 | 30,456.1 um2 | r24 |
+| DRC, LVS | clean | clean | r24 |
+| mutants caught, all / control | 85% / 70% | 83.3%, open / 85.0% | r24 |
 
-In a row with two targets the first is the specification's and the second the release's. Insertion, skew,
-full-rate power, the SRAM estimate and named instances are targets of the release alone.
+In a row with two targets the first is the specification's and the second the release's, which holds each
+figure of release 1.1 (run r21) to within 2%. Release 1.1's own targets of 1.2 mW at idle, 300 ps of insertion
+and 70 ps of skew stay missed (Open).
 
 ## Releases
 
@@ -57,11 +58,9 @@ full-rate power, the SRAM estimate and named instances are targets of the releas
 |---|---|---|---|---|
 | 1.0 | 7cb8047 | r17 | SIGNOFF OPEN, 28 passed, mutants open | outline goal in the locked limits, hold models, mutant stand-in |
 | 1.1 | 3af8044 | r21 | SIGNOFF OPEN, 28 passed, mutants open | SRAM clock gates, tree and ECO stages for idle power, four release targets missed |
+| 1.2 | adds `runs/r24_release_1_2.rst` | r24 | SIGNOFF OPEN, 28 passed, mutants open | 59 spare groups in the base, hold-clock ECO step, digest of the base layers, skew and hold targets missed |
 
-Neither release is signed off. `doc/releases.rst` gives each release's run, figures, and what it closed and left
-open. Release 1.2, which adds 59 groups of spare cells for changes in metal only, is not released: its flow
-(commit 92487d4) has reached sign-off only from the ECO stage on (run r23, `runs/r22_spares.rst`), and it needs a
-clean run. The views in `views/` are run r23's.
+No release is signed off. `doc/releases.rst` gives each release's run, figures, and what it closed and left open.
 
 ## Build and test
 
@@ -101,8 +100,8 @@ its inputs changes. `THREADS` is pinned to 8 and is part of every stage's inputs
 | `release-1.1-clock-latency` | 368.5 ps against 300 ps, set by the depth of the `BUFx12` tree |
 | `release-1.1-clock-skew` | 70.5 ps against 70 ps, set by the balance of gated against free-running branches |
 | `release-1.1-hold` | +5.6 ps against +5.8 ps, set by the input buffer of `vec_valid` |
-| `release-1.2-hold` | run r23: +3.7 ps at FF against r21's +5.6 ps, at `u_cmd/err_query`, whose input path is RVT |
-| `release-1.2-clock-skew` | run r23: 73.6 ps against r21's 70.5 ps, on the tree built on the placement with spares |
+| `release-1.2-hold` | +3.7 ps against +5.6 ps, at `u_cmd/err_query`, whose input path is RVT |
+| `release-1.2-clock-skew` | 73.6 ps against 70.5 ps, on the tree built on the placement with spares |
 
 Each row gives its attempts, and `doc/releases.rst` (Release 1.1, Open) the detail. Known weaknesses:
 
@@ -112,8 +111,7 @@ Each row gives its attempts, and `doc/releases.rst` (Release 1.1, Open) the deta
   that the testbench does not reach.
 - The SRAM models' unknown read data after an idle edge is no longer reached behind the gates.
 - The 50 ps margin for delay buffers behind gates and the ECO stage's 20 ps are each read from one layout.
-- The router's own count cannot judge an incremental detailed route on this layout (run r13), so fixes that change
-  wires go in ahead of routing.
+- The router's own count cannot judge an incremental detailed route on this layout (run r13).
 - The layout picture draws M2 to M4 as one routing density, and does not mark the spares.
 - After the ECO stage's hold-clock step the timer's summary reads a stale -1164 ps of setup, while path searches
   read +12.0 ps (`runs/r22_spares.rst`).
