@@ -226,3 +226,5 @@ signoff: final views
 
 clean:
 	rm -rf $(WORK)
+
+include flow/change.mk
