@@ -240,7 +240,30 @@ while {[llength $placed] < [llength $change_gates]} {
 }
 
 # the clock of each new flop: trace its bus's clock pins back through buffers and inverters to a port or a
-# clock gate, then take the leaf of that root, in phase, whose register clock pins lie nearest the flop
+# clock gate, then take the leaf of that root, in phase, with a pin nearest the flop. a leaf drives register
+# clock pins and no tree buffer or macro. leaves of port registers are passed over, since the tree stage tuned
+# their arrival and one more load would move it.
+proc port_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK SE SI} || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      if {$buffer eq $inst || ![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} continue
+      foreach pin [$buffer getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc clock_source {net} {
   set inverted 0
   while 1 {
@@ -275,16 +298,20 @@ proc clock_leaves {root} {
     set queue [lassign $queue entry]
     lassign $entry net inverted
     set sinks 0
-    set macros 0
+    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock]} {
-        incr macros
+        incr others
       } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
         incr sinks
+        if {[port_register $inst]} {
+          incr others
+        }
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        incr others
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} [$master getName]]}]]
@@ -292,8 +319,8 @@ proc clock_leaves {root} {
         }
       }
     }
-    if {$sinks && !$macros} {
-      lappend leaves [list $net $inverted]
+    if {$sinks && !$others} {
+      lappend leaves [list $net $inverted $sinks]
     }
   }
   return $leaves
@@ -317,20 +344,21 @@ dict for {port entry} $flops {
   lassign [lindex $roots 0] root_name phase
   set best ""
   foreach leaf [clock_leaves [$block findNet $root_name]] {
-    lassign $leaf net inverted
+    lassign $leaf net inverted sinks
     if {$inverted != $phase} continue
     set cost [distance [nearest_pin $net [centre $flop]] [centre $flop]]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
+      set best_sinks $sinks
     }
   }
   if {$best eq ""} {
     utl::error FLW 944 "change: no leaf net of clock net $root_name for $name"
   }
   dict set clock_nets $port $best
-  puts [format "change: clock of %s from leaf net %s of %s, %d register pins, nearest %.2f um away" $name \
-    [$best getName] $root_name [llength [$best getITerms]] [ord::dbu_to_microns $best_cost]]
+  puts [format "change: clock of %s from leaf net %s of %s with %d register clock pins, the nearest pin %.2f um away" \
+    $name [$best getName] $root_name $best_sinks [ord::dbu_to_microns $best_cost]]
 }
 
 # connections. the spares' tie nets and gates are dont_touch, which is lifted for the edit and set again after.
