@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_[a-z0-9]+_[0-9]+_[a-z0-9_]+$")
 GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 PATTERNS = 32768
 RESUB_LIMIT = 8
@@ -552,7 +553,7 @@ class Change:
                 if changed.value_of(bit) != start.value_of(start.ports[name][1]):
                     problems.append(f"output {name} changes")
         for name in start.registers:
-            if name not in changed.instances:
+            if name not in changed.instances and not SPARE.match(name):
                 problems.append(f"register {name} of the start layout is not in the changed netlist")
         for problem in problems[:20]:
             print(f"change: {problem}")
