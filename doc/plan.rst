@@ -1155,6 +1155,151 @@ wire lies ahead of it and inside the model's arcs. In run r13 the result pins st
 84.6 to 91 um), which reaches the top edge, so their buffers stood about 15 um away beside the macro and the
 model read 5.0 ps at SS. Since commit 884a948 the result pins take the 15 um of top edge west of bank 0.
 
+Changes in metal only
+---------------------
+
+A late change of function is made on the released layout from its spare cells, so that the base layers stay as
+they are. The changed RTL is synthesized with the settings of the synthesis stage (``make change-synth``), and
+``make change`` finds the registers that the change reaches, copies the logic of their next states onto spares and
+proves it before any wire is drawn. The stage starts only if the start layout's base-layer digest equals the
+released one.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The netlist of the start layout and the synthesized netlist of the changed RTL are simulated side by side on
+32,768 random patterns. Registers, macro outputs and ports of the same name take the same values, and ``scan_en``
+and ``test_mode`` are held low, as in sign-off's equivalence check. Each bit is set with a probability of 1/2 in
+half of the patterns, 1/8 in a quarter and 7/8 in a quarter, so that wide decodes are met in both polarities. A
+register whose data input differs, or that only the new netlist has, is a changed register. A difference at a
+macro input, a clock gate, a latch or an output port stops the stage, since only next states are copied. A
+register of the new netlist that is missing from the start and drives nothing is left out, such as
+``u_cmd/scan_beats[6]``, which the floorplan stage removes as dead logic.
+
+Cut and mapping
+~~~~~~~~~~~~~~~
+
+Each changed register's next state is written over nets that the start layout already has, in two ways, and the
+one with fewer gates after mapping is taken. The cone is the new netlist's logic from the register's data back to
+the first nets whose values equal those of nets in the start layout. The function starts from the register's old
+data net and adds, one at a time, the net that settles most of the patterns on which the next state is still
+open, from the cone's cut, the new registers' outputs and the nets of the register's module. It is minimized with
+the input combinations that no pattern shows left free.
+
+The result is mapped by ABC twice, onto a Liberty file that holds only the group's gates and onto generic gates
+that a spare serves with pins joined. An AND2 or OR2 is then an ``AO22x1`` with both pairs of inputs on two nets,
+and an AOI21 or OAI21 is an ``AOI22x1`` or ``OAI22x1`` with one pair on one net. The mapping with fewer cells is
+taken.
+
+Random patterns can miss a rare case. A write of 1 to bit 3 of ``ERROR`` is about one pattern in 8,000, and the
+first patch for release 1.2.1 had no clear. The mapped patch is therefore proved by SAT (Yosys) against the new
+netlist over the fan-in of both netlists, from free register and port values, together with the equality of
+every start net that the stage may take for each net of the cut. A counterexample is added to the patterns with
+each of its inputs flipped in turn, and the patch is found again, up to 12 times. Sign-off's ``equiv`` check then
+proves the whole netlist.
+
+Spares and clock
+~~~~~~~~~~~~~~~~
+
+``flow/change.tcl`` finds registers, nets and spares by name and query, and stops with the missing one named if
+any is absent (``make change-fault`` removes a net of the cut from a copy of the start). A spare is free while
+each input is on its group's tie net and each output is open. The new flop takes the free spare flop nearest the
+centre of the other bits of its bus. Each net of the cut is the candidate with a pin nearest the registers that it
+feeds, all candidates being proved equal. The gates are then taken in order of how many of their nets already
+have a place, each on the free spare of its cell whose summed distance to those places is least.
+
+The clock pins of the other bits of the new flop's bus are traced back through buffers and inverters to a port or
+a clock gate. Below that root, a leaf is a net that drives register clock pins and no tree buffer, macro or port
+register, and the leaf in phase with a pin nearest the flop takes its clock pin. Leaves of port registers are
+passed over, because the tree stage tuned their arrival and one more load would move it. The new flop is in no
+scan chain, so scan shift does not reach it and a scan test neither sets nor observes its state.
+
+No instance is added, removed, moved or resized. The stage compares every instance's master, origin, orientation
+and status with the start layout, and checks that every spare it did not use is still tied. The used gates are
+dont_touch again. New nets are named ``change_net_<n>``. ``change_nets.txt`` lists every changed net with its
+pins: the new nets, the nets that gained a pin (the cut and the clock leaf) and those that lost one (the old data
+net of a changed register and the tie nets of the used groups). A net that lost a pin has its wires removed,
+since they still reach that pin. A net that only gained pins keeps its wires, open at the new pins, and the new
+nets have none. The routing step routes exactly these nets. ``change_spares.txt`` lists the used spares with
+their connections.
+
+Release 1.2.1
+~~~~~~~~~~~~~
+
+The change of release 1.2.1 reaches ``u_csr/error_q[3]``, which is new, and ``u_csr/ack_rdata[3]``, whose next
+state gains bit 3 of the read and write responses of ``ERROR``. The function is taken for the response bit (5
+gates in place of 32 in the cone) and the cone for the error bit (3 gates), and the two share the inverter of the
+new flop's output. On release 1.2's layout (run r24) the patch
+holds 8 gates and one flop in two neighbouring groups and is proved on the second attempt. The new flop's clock
+pin joins a leaf with one register 8.4 um away, and the error bit's other three registers hang on a leaf of their
+own 14.8 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Spare
+     - Cell
+     - Inputs
+     - Output
+   * - ``spare_2_5_flop``
+     - ``DFFHQNx1``
+     - next state of ``error_q[3]``, clock from ``port_clock_delay_net_55``
+     - ``error_q[3]`` inverted
+   * - ``spare_2_5_inv_1``
+     - ``INVx1``
+     - ``error_q[3]`` inverted
+     - ``error_q[3]``
+   * - ``spare_2_5_nand2_1``
+     - ``NAND2x1``
+     - ``req_wdata[3]``, a write of ``ERROR``
+     - no clear of bit 3
+   * - ``spare_2_5_aoi22``
+     - ``AOI22x1``
+     - ``perform``, a bad address (the data of ``ack_bad_q``), ``error_q[3]``, no clear of bit 3
+     - next value of bit 3, inverted
+   * - ``spare_2_5_nor2_0``
+     - ``NOR2x1``
+     - core reset, next value of bit 3 inverted
+     - next state of ``error_q[3]``
+   * - ``spare_2_5_nand2_0``
+     - ``NAND2x1``
+     - ``error_q[3]``, address of ``ERROR``
+     - bit 3 read from ``ERROR``, inverted
+   * - ``spare_1_5_mux2``
+     - ``AO22x1``, pairs joined (AND2)
+     - ``req_wdata[3]``, a performed write
+     - a write of 1 to bit 3
+   * - ``spare_1_5_inv_0``
+     - ``INVx1``
+     - old data of ``ack_rdata[3]``
+     - old data inverted
+   * - ``spare_1_5_oai22``
+     - ``OAI22x1``, one pair joined
+     - a write of 1 to bit 3, bit 3 read inverted, old data inverted
+     - next state of ``ack_rdata[3]``
+
+The existing nets that the patch joins are ``u_csr/perform``, ``u_csr/_0008_`` (the data of ``ack_bad_q``, a bad
+address), ``u_csr/_0554_`` (a write of ``ERROR``), ``u_csr/_1151_`` (a performed write), ``u_csr/_1153_``
+(address of ``ERROR``), ``u_csr/_0264_`` (the old data of ``ack_rdata[3]``), ``req_wdata[3]`` and ``net5837``,
+the copy of the core reset nearest the new flop.
+
+Limits of the stage:
+
+- Only next states of registers are copied. A change that reaches a macro input, a clock gate's enable or an
+  output port, or that removes a register, stops the stage.
+- A register whose next state differs only on input combinations that the patterns never meet is not found.
+  Sign-off's ``equiv`` check then fails on it.
+- A new register must have registers of its bus, or of its module, on its clock in the start layout. A register
+  on a new clock gate is not supported.
+- The new flop has no scan, so the scan test covers neither it nor the faults of the patch.
+- Spares are taken one at a time by distance, with no timing in the choice. The new paths are timed at sign-off,
+  after routing.
+- A net that only gained pins keeps its old wires, which the routing step must extend rather than replace if
+  the clock leaf's skew is to stay as it was.
+- The floorplan and spare checks of release 1.2 take every spare as tied, so on the changed layout they must
+  count the used spares apart by the list in ``change_spares.txt``.
+
 Budgets
 -------
 
