@@ -228,3 +228,5 @@ signoff: final views
 
 clean:
 	rm -rf $(WORK)
+
+include flow/change.mk
