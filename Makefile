@@ -228,3 +228,4 @@ clean:
 	rm -rf $(WORK)
 
 include flow/change.mk
+include flow/change_route.mk

@@ -1,0 +1,2 @@
+read_db $::env(CHANGE_ODB)
+write_def $::env(CHANGE_DEF)
