@@ -905,7 +905,9 @@ wires, vias and patches are copied shape for shape into special wiring, so that 
 obstacles. The boxes are of type ``COREWIRE``, because the detailed router extends the ends of a box of type
 ``NONE`` by half its width. The changed nets lose their old wiring and are routed whole, on M2 to M7 with clock
 nets on M4 to M7 as in the flow. The slow corner's libraries and the release's constraints are read so that the
-global router knows the clock nets. The stage stops if the detailed router leaves a violation on them
+global router knows the clock nets. The detailed router is given ten access points to each pin, because with
+its default a spare's output on release 1.2's layout could be reached only through a held M2 wire, and the route
+ended on a short with it. The stage stops if the detailed router leaves a violation on the changed nets
 (``flow/change_route.tcl``).
 
 The routed wire of each changed net is then written into the patched database step by step (paths, points,
@@ -923,7 +925,10 @@ finds its LEFs. They are copied to ``build/eco/results`` as ``6_final.*``.
 Limits of the method:
 
 - A net that only gained a pin is routed again as a whole, so its old wire is not kept, and the delay of its
-  other loads changes with it. This applies to the clock leaf that the new flop joins.
+  other loads changes with it. This applies to the clock leaf that the new flop joins, whose register
+  ``u_csr/pause`` is clocked 1.8 ps later at SS on release 1.2's layout, mostly from the added load.
+- A held wire that passes over a spare's pin leaves the router few ways in, and nothing in the session moves
+  it. Ten access points were enough for the first change.
 - The detailed router's count covers only the changed nets. Spacing between held wires is not checked in the
   session and is left to sign-off's ``routing`` and ``drc``.
 - The comparison covers the wiring of nets. Cells, pins and fill are left to sign-off's ``frozen`` check.

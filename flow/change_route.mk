@@ -12,8 +12,12 @@ CHANGE_FINAL_OUTPUTS = odb def v sdc spef
 
 INPUTS_change_route = $(FLOW_SETTINGS) flow/change_def.tcl flow/change_route.tcl flow/change_wires.tcl \
 	flow/change_splice.tcl flow/change_compare.tcl
+# with the detailed router's default number of access points to a pin, a spare NOR2's output on release 1.2's
+# layout was reached only through a held M2 wire, and the route ended on a short with it after 46 iterations.
+# with ten to choose from it came clean in three.
 CHANGE_ROUTE_ITERATIONS = 64
-CELLS_change_route = $(CHANGE_ROUTE_ITERATIONS)
+CHANGE_ACCESS_POINTS = 10
+CELLS_change_route = $(CHANGE_ROUTE_ITERATIONS) $(CHANGE_ACCESS_POINTS)
 
 change-route: $(ECO_RESULTS)/5_route.odb
 
@@ -24,7 +28,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/change.odb $(CHANGE_RELEASE) $(DIGEST
 	$(ORFS_LATE) LOG_DIR=$(abspath $(ECO_LOGS)) run RUN_SCRIPT=flow/change_route.tcl RUN_LOG_NAME_STEM=change_route \
 		CHANGE_DEF=$(CHANGE_ROUTE)/change.def CHANGE_SDC=$(CHANGE_RELEASE_SDC) CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt \
 		CHANGE_ROUTED=$(CHANGE_ROUTE)/routed.odb CHANGE_DRC=$(CHANGE_ROUTE)/drc.rpt \
-		CHANGE_ROUTE_ITERATIONS=$(CHANGE_ROUTE_ITERATIONS)
+		CHANGE_ROUTE_ITERATIONS=$(CHANGE_ROUTE_ITERATIONS) CHANGE_ACCESS_POINTS=$(CHANGE_ACCESS_POINTS)
 	CHANGE_ODB=$(ECO_RESULTS)/change.odb CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt CHANGE_ROUTED=$(CHANGE_ROUTE)/routed.odb \
 		CHANGE_SPLICED=$(CHANGE_ROUTE)/spliced.odb $(CHANGE_OPENROAD) flow/change_splice.tcl 2>&1 | tee $(ECO_LOGS)/change_splice.log
 	CHANGE_START=$(CHANGE_RELEASE) CHANGE_RESULT=$(CHANGE_ROUTE)/spliced.odb CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt \

@@ -1,4 +1,5 @@
-foreach name {CHANGE_DEF CHANGE_SDC CHANGE_NETS CHANGE_ROUTED CHANGE_DRC CHANGE_ROUTE_ITERATIONS} {
+foreach name {CHANGE_DEF CHANGE_SDC CHANGE_NETS CHANGE_ROUTED CHANGE_DRC CHANGE_ROUTE_ITERATIONS \
+    CHANGE_ACCESS_POINTS} {
   if {![info exists ::env($name)]} {
     utl::error FLW 950 "change route: $name is not set"
   }
@@ -81,7 +82,8 @@ global_route -allow_congestion -verbose
 utl::info FLW 954 "change route: global route in [expr {[clock seconds] - $start}] s"
 
 set start [clock seconds]
-detailed_route -output_drc $::env(CHANGE_DRC) -droute_end_iter $::env(CHANGE_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $::env(CHANGE_DRC) -droute_end_iter $::env(CHANGE_ROUTE_ITERATIONS) \
+  -min_access_points $::env(CHANGE_ACCESS_POINTS) -verbose 1
 set markers [detailed_route_num_drvs]
 utl::info FLW 955 "change route: detailed route in [expr {[clock seconds] - $start}] s, $markers violations"
 write_db $::env(CHANGE_ROUTED)
