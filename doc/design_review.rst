@@ -387,7 +387,9 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
        wiring, and the result is spliced into the changed layout. ``[frozen]`` holds the wires and vias of every
        routing layer with only the changed nets excepted.
      - ``frozen``, ``drc`` and ``routing`` at the sign-off of release 1.2.1, and its skew figure
-     - open: release 1.2.1 is not built yet
+     - in part: on run r24's layout the change stage's 20 nets routed with no violation, every other net kept
+       its wires and vias, and ``frozen`` (20 nets rerouted, all excepted), ``routing``, ``drc`` and ``lvs``
+       passed on the result. The sign-off of release 1.2.1 and its skew figure are open.
    * - E2
      - The tree builder stops on a dont_touch flop (ODB-0370). The tied-off spare flops would fail the floorplan
        check (a flop without scan) and the placement check (unclocked clock pins in ``check_setup``) in CI.

@@ -889,51 +889,6 @@ are sampled every micron along both edges, so each sample must lie within 14.5 u
 ``make spares`` repeats the checks on the final layout, where each spare must be exactly where placement left
 it.
 
-Routing a change in metal only
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A change in metal only leaves the patched database with a few nets that are new or have gained or lost a pin,
-listed by the change stage. Only these nets are routed. An incremental detailed route over the whole routed
-database never came clean on this layout (run r08 crashed and then reported 1.34 million markers, runs r12 and
-r13 stood at 1,320 and 1,335 violations), one pass over the unchanged database reports 1,523 M1 and M2 markers
-that sign-off's DRC does not find, and the router moves neighbouring wires and clock trunks, which would undo
-the tree's skew.
-
-The changed nets are routed in a session of their own, read from the patched database's DEF, because the router
-crashed when it was started on the database itself. In that session every other net is made special, and its
-wires, vias and patches are copied shape for shape into special wiring, so that both routers take them as fixed
-obstacles. The boxes are of type ``COREWIRE``, because the detailed router extends the ends of a box of type
-``NONE`` by half its width. The changed nets lose their old wiring and are routed whole, on M2 to M7 with clock
-nets on M4 to M7 as in the flow. The slow corner's libraries and the release's constraints are read so that the
-global router knows the clock nets. The detailed router is given ten access points to each pin, because with
-its default a spare's output on release 1.2's layout could be reached only through a held M2 wire, and the route
-ended on a short with it. The stage stops if the detailed router leaves a violation on the changed nets
-(``flow/change_route.tcl``).
-
-The routed wire of each changed net is then written into the patched database step by step (paths, points,
-vias, patches and pin connections), and nothing else in it is touched (``flow/change_splice.tcl``). Before the
-result is kept, every other net of the result is compared with the same net of the released layout, and its
-wires, vias, patches and special wiring must be equal shape for shape (``flow/change_compare.tcl``). The
-comparison runs again on the final database, and ``make change-route-fault`` shows that it fails on a copy in
-which one held net's wire is moved by one track. Sign-off's ``frozen`` check judges the same with every routing
-and via layer listed and only the changed nets excepted.
-
-The final outputs are made from the spliced database by the flow's own final stage in a work folder of its own
-(``make change-final``), so that the GDS is streamed from a DEF in the folder where the KLayout technology
-finds its LEFs. They are copied to ``build/eco/results`` as ``6_final.*``.
-
-Limits of the method:
-
-- A net that only gained a pin is routed again as a whole, so its old wire is not kept, and the delay of its
-  other loads changes with it. This applies to the clock leaf that the new flop joins, whose register
-  ``u_csr/pause`` is clocked 1.8 ps later at SS on release 1.2's layout, mostly from the added load.
-- A held wire that passes over a spare's pin leaves the router few ways in, and nothing in the session moves
-  it. Ten access points were enough for the first change.
-- The detailed router's count covers only the changed nets. Spacing between held wires is not checked in the
-  session and is left to sign-off's ``routing`` and ``drc``.
-- The comparison covers the wiring of nets. Cells, pins and fill are left to sign-off's ``frozen`` check.
-- The kit has no antenna rules, so a long new net is not judged for antennas.
-
 Power grid
 ----------
 
@@ -1268,6 +1223,73 @@ since they still reach that pin. A net that only gained pins keeps its wires, op
 nets have none. The routing step routes exactly these nets. ``change_spares.txt`` lists the used spares with
 their connections.
 
+Routing
+~~~~~~~
+
+Only the nets that ``change_nets.txt`` lists are routed. An incremental detailed route over the whole routed
+database never came clean on this layout (run r08 crashed and then reported 1.34 million markers, runs r12 and
+r13 stood at 1,320 and 1,335 violations), one pass over the unchanged database reports 1,523 M1 and M2 markers
+that sign-off's DRC does not find, and the router moves neighbouring wires and clock trunks, which would undo
+the tree's skew.
+
+The changed nets are routed in a session of their own, read from the patched database's DEF, because the router
+crashed when it was started on the database itself. In that session every other net is made special, and its
+wires, vias and patches are copied shape for shape into special wiring, so that both routers take them as fixed
+obstacles. The boxes are of type ``COREWIRE``, because the detailed router extends the ends of a box of type
+``NONE`` by half its width. The changed nets lose their old wiring and are routed whole, on M2 to M7 with clock
+nets on M4 to M7 as in the flow. The slow corner's libraries and the release's constraints are read so that the
+global router knows the clock nets. The detailed router is given ten access points to each pin, because with
+its default a spare's output on release 1.2's layout could be reached only through a held M2 wire, and the route
+ended on a short with it. The stage stops if the detailed router leaves a violation on the changed nets
+(``flow/change_route.tcl``).
+
+The routed wire of each changed net is then written into the patched database step by step (paths, points,
+vias, patches and pin connections), and nothing else in it is touched (``flow/change_splice.tcl``). Before the
+result is kept, every other net of the result is compared with the same net of the released layout, and its
+wires, vias, patches and special wiring must be equal shape for shape (``flow/change_compare.tcl``). The
+comparison runs again on the final database, and ``make change-route-fault`` shows that it fails on a copy in
+which one held net's wire is moved by one track. Sign-off's ``frozen`` check judges the same with every routing
+and via layer listed and only the changed nets excepted.
+
+The final outputs are made from the spliced database by the flow's own final stage in a work folder of its own
+(``make change-final``), so that the GDS is streamed from a DEF in the folder where the KLayout technology
+finds its LEFs. They are copied to ``build/eco/results`` as ``6_final.*``.
+
+On release 1.2's layout (run r24) the change of release 1.2.1 was routed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - changed nets routed
+     - 20, 313 um and 537 vias on M2 to M6 (63, 120, 62, 19 and 47 um), none on M1 or M7
+   * - detailed router
+     - 0 violations after three iterations, 2 min 39 s at 4 threads, 4.9 GB
+   * - held nets
+     - 66,790 with 1,577,093 shapes, all equal to run r24's
+   * - ``make change-route`` and ``make change-final``
+     - 11 min 44 s, 5.1 GB at most
+   * - sign-off on the result
+     - ``frozen`` (20 nets rerouted, all excepted), ``routing``, ``drc`` and ``lvs`` pass, ``antenna`` N/A
+   * - ``frozen`` on a copy with one buffer resized
+     - fails on ``base_layers`` (``cells_resized`` 1)
+
+Limits of the method:
+
+- A net that only gained a pin is routed again as a whole, so its old wire is not kept, and the delay of its
+  other loads changes with it. This applies to the clock leaf that the new flop joins, whose register
+  ``u_csr/pause`` is clocked 1.8 ps later at SS on release 1.2's layout, mostly from the added load.
+- A held wire that passes over a spare's pin leaves the router few ways in, and nothing in the session moves
+  it. Ten access points were enough for the first change.
+- The detailed router's count covers only the changed nets. Spacing between held wires is not checked in the
+  session and is left to sign-off's ``routing`` and ``drc``.
+- The comparison covers the wiring of nets. Cells, pins and fill are left to sign-off's ``frozen`` check.
+- The kit has no antenna rules, so a long new net is not judged for antennas.
+- Sign-off's DRC runs on a fifth of the die's 10 um windows. The changed wires cross 20 windows, and two draws
+  (the default and ``--seed 7``) ran 8 of them, among them both used spare groups.
+
 Release 1.2.1
 ~~~~~~~~~~~~~
 
@@ -1340,8 +1362,8 @@ Limits of the stage:
 - The new flop has no scan, so the scan test covers neither it nor the faults of the patch.
 - Spares are taken one at a time by distance, with no timing in the choice. The new paths are timed at sign-off,
   after routing.
-- A net that only gained pins keeps its old wires, which the routing step must extend rather than replace if
-  the clock leaf's skew is to stay as it was.
+- A net that only gained pins keeps its old wires here, but the routing step routes it again whole, so the
+  clock leaf's delay does not stay exactly as it was (see Routing).
 - The floorplan and spare checks of release 1.2 take every spare as tied, so on the changed layout they must
   count the used spares apart by the list in ``change_spares.txt``.
 
