@@ -70,3 +70,9 @@ eco-reset-x-fault: eco-tree
 	@mkdir -p $(CHECKS)
 	! scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_fault +no_reset > $(CHECKS)/eco_reset_x_fault.log 2>&1
 	grep "^FAIL reset x .*unknown" $(CHECKS)/eco_reset_x_fault.log
+
+# hand-off views of the changed layout
+ECO_VIEWS = $(ECO)/views
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEWS_FROM=$(ECO)/results

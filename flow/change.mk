@@ -1,7 +1,5 @@
 # release 1.2.1: the change in metal only on release 1.2's layout. the patched copy of the RTL comes from
 # eco-tree, whose design.json names its files.
-ECO = $(BUILD)/eco
-ECO_TREE = $(ECO)/tree
 ECO_SYNTH = $(ECO)/synth
 ECO_SYNTH_RESULTS = $(ECO_SYNTH)/results/asap7/levanzo_tkf/base
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["files"]))')
@@ -12,7 +10,7 @@ ECO_LOGS = $(ECO)/logs
 .PHONY: change-synth change change-fault
 
 # synthesis of the changed RTL with the synth stage's settings, in a work folder of its own
-INPUTS_change_synth = $(ECO_TREE)/design.json $(ECO_RTL) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
+INPUTS_change_synth = $(ECO_PATCHES) $(ECO_TREE)/design.json $(ECO_RTL) $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS)
 CELLS_change_synth = $(SYNTH_DONT_USE)
 $(DIGESTS)/change_synth: eco-tree
 

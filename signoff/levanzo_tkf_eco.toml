@@ -11,7 +11,7 @@ layout = "6_final"
 
 # synth is the synthesis of the patched RTL, from which the change is copied
 [files]
-synth = "build/eco/synth/1_2_yosys.v"
+synth = "build/eco/synth/results/asap7/levanzo_tkf/base/1_2_yosys.v"
 odb = "$results/$layout.odb"
 gds = "$results/6_final.gds"
 
@@ -127,5 +127,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
 
-# release 1.2.1's layout: [frozen] against release 1.2's layout and [[rebuilt]] for its own views come with the
-# change stage that builds it
+# The change is made in metal only on release 1.2's layout, which make rebuilds and checks against its committed
+# digest first. Only the nets that the change stage lists are routed again: the nets between the used spares, the
+# nets that gained or lost a pin, the tie nets of the two used spare groups and the clock leaf of the new flop.
+# Their names are those of release 1.2's rebuilt layout, and the change stage stops if one is missing.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+except = ["change_net_1", "change_net_2", "change_net_3", "change_net_4", "change_net_5", "change_net_6", "change_net_7",
+	"change_net_8", "change_net_9", "net5837", "port_clock_delay_net_55", "req_wdata[3]", "spare_1_5_tie",
+	"spare_2_5_tie", "u_csr._0008_", "u_csr._0264_", "u_csr._0554_", "u_csr._1151_", "u_csr._1153_", "u_csr.perform"]
+reason = "release 1.2.1 reconnects eight spare gates and one spare flop of groups 1_5 and 2_5; these twenty nets are new or gained or lost a pin, and the change route routes exactly them while every other net is held"
+
+# hand-off views of the changed layout, written by make eco-views
+[[rebuilt]]
+committed = "views/levanzo_tkf.lef"
+built = "build/eco/views/levanzo_tkf.lef"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ss.lib"
+built = "build/eco/views/levanzo_tkf_ss.lib"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ff.lib"
+built = "build/eco/views/levanzo_tkf_ff.lib"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ss_hold.lib"
+built = "build/eco/views/levanzo_tkf_ss_hold.lib"
+
+[[rebuilt]]
+committed = "views/levanzo_tkf_ff_hold.lib"
+built = "build/eco/views/levanzo_tkf_ff_hold.lib"
