@@ -6,6 +6,24 @@ empty build. Each release stays buildable from its commit. Releases 1.0, 1.1 and
 the mutant draw as the only open check, so none is signed off. The figures of each run stand in its record under
 ``runs/``, and ``runs/runs.rst`` lists the runs.
 
+Release 1.2.1, not released
+---------------------------
+
+Release 1.2.1 adds ``ERROR`` bit 3, ``BAD_ADDRESS`` (*Levanzo-TKF interface*, Register map), made in metal only on
+release 1.2's routed layout (*Levanzo-TKF specification*, Changes in metal only). Release 1.2's RTL, model,
+generator, cases and flow stay as they are: ``eco/`` holds the patches that ``make eco-tree`` applies to a copy,
+whose cases its patched generator writes again, and ``signoff/levanzo_tkf_eco.toml`` judges the changed layout
+with the same limits, a ``[frozen]`` table against release 1.2's layout, ``equiv`` against the synthesis of the
+patched RTL and ``rtl`` against the patched RTL. ``make change`` rebuilds nothing: it checks the rebuilt release 1.2
+layout against its committed digest, finds the changed registers, proves a patch over existing nets and builds it
+from eight spare gates and one spare flop, and ``make change-route change-final`` routes only the twenty changed
+nets and writes the final outputs.
+
+On run r24's layout the stages gave a patch that ``equiv``, ``rtl`` and ``structure`` prove, twenty nets routed
+with no violation while every other net kept its wires and vias, and ``frozen`` (0 cells added, removed, moved or
+resized), ``routing``, ``drc`` and ``lvs`` passed. The release needs one clean ``make signoff`` that builds release
+1.2's layout and then the change, and its record.
+
 Release 1.2
 -----------
 
