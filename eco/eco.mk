@@ -18,6 +18,7 @@ ECO_APPLY = for patch in $(2); do \
 ECO_CONFIG = signoff/levanzo_tkf_eco.toml
 
 .PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault \
+	eco-checks-final eco-spares-fault \
 	eco-lock-design-bench
 
 eco-tree: $(ECO_TREE)/design.json
@@ -70,3 +71,39 @@ eco-reset-x-fault: eco-tree
 	@mkdir -p $(CHECKS)
 	! scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_fault +no_reset > $(CHECKS)/eco_reset_x_fault.log 2>&1
 	grep "^FAIL reset x .*unknown" $(CHECKS)/eco_reset_x_fault.log
+
+# the own checks on release 1.2.1's changed layout. the floorplan, placement and scan chains are release 1.2's,
+# since the change is in metal only, and the checks that read the RTL take the patched copy.
+ECO_CHECKS = $(ECO)/checks
+ECO_SPARE_LIST = $(ECO_RESULTS)/change_spares.txt
+ECO_FINAL = FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+	FINAL_SPEF=$(ECO_RESULTS)/6_final.spef SYNTH_NETLIST=$(ECO_SYNTH_RESULTS)/1_2_yosys.v CHECKS=$(ECO_CHECKS) \
+	VIEWS=$(ECO)/views VIEWS_FROM=$(ECO_RESULTS) STANDIN=$(ECO)/standin CHECK_DESIGN=$(ECO_TREE)/design.json \
+	RESET_X_RTL=$(ECO_TREE)/design.json SPARE_USED=$(ECO_SPARE_LIST)
+
+# scan shift reads release 1.2's chain report, as the new flop joins no chain. the power runs keep the root's
+# bench, because the patches leave its workload, quarter and idle cases as they are.
+eco-checks-final: eco-tree
+	test -s $(ECO_SPARE_LIST)
+	$(MAKE) --no-print-directory -k checks $(ECO_FINAL)
+
+# an unused spare wired to a changed net, a used spare left out of the list, and a used spare moved by a site or
+# swapped to another Vt must each fail on the changed layout
+ECO_SPARES = SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_REFERENCE=$(PLACED_ODB) SPARE_REACH=$(SPARE_REACH)
+ECO_SPARE_FIRST = $$(grep -m1 -v "^\#" $(ECO_SPARE_LIST) | cut -d" " -f1)
+
+eco-spares-fault:
+	@mkdir -p $(ECO_CHECKS)
+	! $(ECO_SPARES) SPARE_USED=$(ECO_SPARE_LIST) SPARE_FAULT=wired_unused $(CHECK_OPENROAD) flow/check_spares.tcl \
+		> $(ECO_CHECKS)/spares_fault_wired.log 2>&1
+	grep "^FAIL spares: spare_[^ ]* is not tied low by its group" $(ECO_CHECKS)/spares_fault_wired.log
+	grep -v "^spare_[^ ]*_flop " $(ECO_SPARE_LIST) > $(ECO_CHECKS)/spares_without_flop.txt
+	! $(ECO_SPARES) SPARE_USED=$(ECO_CHECKS)/spares_without_flop.txt $(CHECK_OPENROAD) flow/check_spares.tcl \
+		> $(ECO_CHECKS)/spares_fault_unlisted.log 2>&1
+	grep "^FAIL spares: spare_[^ ]*_flop/CLK is on a clock net" $(ECO_CHECKS)/spares_fault_unlisted.log
+	! $(ECO_SPARES) SPARE_USED=$(ECO_SPARE_LIST) SPARE_FAULT=moved SPARE_FAULT_CELL=$(ECO_SPARE_FIRST) \
+		$(CHECK_OPENROAD) flow/check_spares.tcl > $(ECO_CHECKS)/spares_fault_moved.log 2>&1
+	grep "^FAIL spares: $(ECO_SPARE_FIRST) is moved from" $(ECO_CHECKS)/spares_fault_moved.log
+	! $(ECO_SPARES) SPARE_USED=$(ECO_SPARE_LIST) SPARE_FAULT=resized SPARE_FAULT_CELL=$(ECO_SPARE_FIRST) \
+		$(CHECK_OPENROAD) flow/check_spares.tcl > $(ECO_CHECKS)/spares_fault_resized.log 2>&1
+	grep "^FAIL spares: $(ECO_SPARE_FIRST) is resized from" $(ECO_CHECKS)/spares_fault_resized.log

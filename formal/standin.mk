@@ -6,7 +6,7 @@ STANDIN = $(BUILD)/standin
 .PHONY: mutant-standin mutant-standin-fault sram-gate-fault
 
 mutant-standin:
-	formal/standin.sh check $(STANDIN)/check
+	formal/standin.sh check $(STANDIN)/check $(CHECK_DESIGN)
 
 # a drain order that never empties, a product loaded with its operands, a reset shorter than its minimum, a
 # queue that sends the youngest candidate first and a beat whose query row was not read in the cycle before it must

@@ -1,9 +1,10 @@
 #!/bin/bash
-# usage: standin.sh check|fault OUTPUT_DIR
+# usage: standin.sh check|fault OUTPUT_DIR [DESIGN_JSON]
 set -o pipefail
 
 mode=$1
 output=$2
+design=${3:-design.json}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 status=0
@@ -60,19 +61,19 @@ bench() {
   local bank_label="bank index order (survivors 1, 25)"
   local query_label="query read before lane load (survivor 16)"
   local sources plusargs
-  sources=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || { say_fail "stand-in bench: design.json can't be read"; return; }
+  sources=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || { say_fail "stand-in bench: $design can't be read"; return; }
   mapfile -t plusargs < <(cd "$root" && python3 -c '
-import json
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(entry)') || { say_fail "stand-in bench: design.json has no bench runs"; return; }
-  [ ${#plusargs[@]} -gt 0 ] || { say_fail "stand-in bench: design.json has no bench runs"; return; }
+import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(entry)' "$design") || { say_fail "stand-in bench: $design has no bench runs"; return; }
+  [ ${#plusargs[@]} -gt 0 ] || { say_fail "stand-in bench: $design has no bench runs"; return; }
   local files=()
   for file in $sources; do
     files+=("$rtl_dir/$(basename "$file")")
   done
   local period
-  period=$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+  period=$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
   rm -rf "$work"
   mkdir -p "$work"
@@ -89,6 +90,7 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
   for args in "${plusargs[@]}"; do
     local name=${args//+/}
     name=${name// /,}
+    name=$(sed "s#test=[^,]*/#test=#" <<< "$name")
     local log=$work/$name.log
     runs=$((runs + 1))
     (cd "$root" && timeout 300 "$work/obj/bench" $args +period_ns=$period) > "$log" 2>&1
@@ -146,11 +148,22 @@ for entry in json.load(open("design.json"))["bench"]["plusargs"]:
   fi
 }
 
+# the proofs read the root's RTL, so a design file's copy must hold the same units
+rtl=$root/rtl
+if [ "$design" != design.json ]; then
+  rtl=$root/$(dirname "$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["files"][0])' "$design")") \
+    || { echo "FAIL standin: $design can't be read"; exit 1; }
+  [ "$mode" = check ] || { echo "FAIL standin: the faults run on the root's RTL alone"; exit 1; }
+  for file in $(sed -n "s#^\.\./rtl/##p" "$here"/*.sby | sort -u); do
+    cmp -s "$root/rtl/$file" "$rtl/$file" || { echo "FAIL standin: a proof reads rtl/$file, which $design changes"; exit 1; }
+  done
+fi
+
 if [ "$mode" = check ]; then
   prove heap_drain "heap drain pick (release 1.0 survivor 32)" "$here/heap_drain.sby" "" PASS
   prove lane_load "lane product load (survivor 11)" "$here/lane_load.sby" proof PASS
   prove reduce_reset "reduce reset flags (survivor 12)" "$here/reduce_reset.sby" proof PASS
-  bench "$root/rtl" "$output/bench"
+  bench "$rtl" "$output/bench"
 else
   # emit order that never runs out, so a node stays picked after the flop nodes are sent. the clear is cut to
   # two rows as well, because a drain lies more than 512 solver steps behind the full clear.

@@ -10,6 +10,10 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
+# the RTL's design file, and the same for the reset simulation, where rtl stands for the root's
+CHECK_DESIGN = design.json
+RESET_X_RTL = rtl
+
 # the specification's figures
 START_UTILIZATION_PCT = 54
 START_UTILIZATION_TOLERANCE_PCT = 1
@@ -54,7 +58,7 @@ scan-shift-fault:
 reset-x: reset-x-rtl reset-x-synth reset-x-final
 
 reset-x-rtl:
-	scripts/reset_x.sh rtl $(CHECKS)/reset_x_rtl
+	scripts/reset_x.sh $(RESET_X_RTL) $(CHECKS)/reset_x_rtl
 
 reset-x-synth:
 	scripts/reset_x.sh $(SYNTH_NETLIST) $(CHECKS)/reset_x_synth
@@ -70,7 +74,7 @@ reset-x-fault:
 
 # every SRAM macro clocked in each cycle with scan_en, its ce set or clear, on the RTL with the wrapper assertions
 sram-scan:
-	scripts/sram_scan.sh $(CHECKS)/sram_scan
+	CHECK_DESIGN=$(CHECK_DESIGN) scripts/sram_scan.sh $(CHECKS)/sram_scan
 
 # the query wrapper's gate with its test enable tied low must be stopped by the wrapper assertion
 sram-scan-fault:
@@ -141,11 +145,14 @@ clock-latency-fault:
 		$(CHECKS)/clock_latency_fault > $(CHECKS)/clock_latency_fault.log 2>&1
 	grep "^FAIL clock latency (slow func): .* have no single clock" $(CHECKS)/clock_latency_fault.log
 
-# the final layout's spares as placed, and within reach of every point of the rows
+# the final layout's spares as placed, and within reach of every point of the rows. SPARE_USED names a list of
+# the spares that a change in metal only took, which must be wired instead of tied.
 SPARE_REACH := $(shell sed -n "s/^export SPARE_REACH = //p" flow/config.mk)
 PLACED_ODB = $(RESULTS)/3_place.odb
+SPARE_USED =
 spares:
-	SPARE_ODB=$(FINAL_ODB) SPARE_REFERENCE=$(PLACED_ODB) SPARE_REACH=$(SPARE_REACH) $(CHECK_OPENROAD) flow/check_spares.tcl
+	SPARE_ODB=$(FINAL_ODB) SPARE_REFERENCE=$(PLACED_ODB) SPARE_REACH=$(SPARE_REACH) SPARE_USED=$(SPARE_USED) \
+		$(CHECK_OPENROAD) flow/check_spares.tcl
 
 # one group removed must break the reach, and one spare moved by a site must differ from the placed design
 spares-fault:

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: sram_scan.sh OUTPUT_DIR [fault]
+# usage: sram_scan.sh OUTPUT_DIR [fault]; CHECK_DESIGN names a design file other than the root's
 set -o pipefail
 
 output=$1
@@ -20,8 +20,9 @@ done
 mkdir -p "$output" || fail "can't create $output"
 output=$(cd "$output" && pwd)
 
-sources=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json can't be read"
+design=${CHECK_DESIGN:-design.json}
+sources=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "$design can't be read"
 files=()
 for file in $sources; do
   files+=("$root/$file")
