@@ -18,7 +18,7 @@ ECO_APPLY = for patch in $(2); do \
 ECO_CONFIG = signoff/levanzo_tkf_eco.toml
 
 .PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault \
-	eco-checks-final eco-spares-fault \
+	eco-checks-final eco-spares-fault eco-standin-fault \
 	eco-lock-design-bench
 
 eco-tree: $(ECO_TREE)/design.json
@@ -107,3 +107,13 @@ eco-spares-fault:
 	! $(ECO_SPARES) SPARE_USED=$(ECO_SPARE_LIST) SPARE_FAULT=resized SPARE_FAULT_CELL=$(ECO_SPARE_FIRST) \
 		$(CHECK_OPENROAD) flow/check_spares.tcl > $(ECO_CHECKS)/spares_fault_resized.log 2>&1
 	grep "^FAIL spares: $(ECO_SPARE_FIRST) is resized from" $(ECO_CHECKS)/spares_fault_resized.log
+
+# the stand-in proofs read the root's RTL, so a copy whose lane differs from it must be refused
+eco-standin-fault: eco-tree
+	rm -rf $(ECO)/standin_fault
+	mkdir -p $(ECO)/standin_fault
+	cp -r $(ECO_TREE)/rtl $(ECO)/standin_fault
+	echo "// changed" >> $(ECO)/standin_fault/rtl/tkf_lane.sv
+	sed "s#$(ECO_TREE)/rtl/#$(ECO)/standin_fault/rtl/#" $(ECO_TREE)/design.json > $(ECO)/standin_fault/design.json
+	! formal/standin.sh check $(ECO)/standin_fault/check $(ECO)/standin_fault/design.json > $(ECO)/standin_fault.log 2>&1
+	grep "^FAIL standin: a proof reads rtl/tkf_lane.sv" $(ECO)/standin_fault.log
