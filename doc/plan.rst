@@ -1297,8 +1297,8 @@ Limits of the stage:
   after routing.
 - A net that only gained pins keeps its old wires, which the routing step must extend rather than replace if
   the clock leaf's skew is to stay as it was.
-- The floorplan and spare checks of release 1.2 take every spare as tied, so on the changed layout they must
-  count the used spares apart by the list in ``change_spares.txt``.
+- The floorplan and placement checks run on the placed design, ahead of any change, and take every spare as
+  tied. On the changed layout only the spare check runs, with the used spares of ``change_spares.txt``.
 
 Budgets
 -------
@@ -1468,6 +1468,17 @@ unchanged.
        which the interface leaves open
    * - four-state reset
      - no control output unknown after reset on the patched RTL
+
+``make eco-checks-final`` runs the project's own checks on the changed layout in ``build/eco/results``, with the
+synthesis of the patched RTL and, wherever a check reads the RTL, the patched copy's design file. Its results and
+the views of the changed layout are written to ``build/eco``. The floorplan, placement and scan chains are
+release 1.2's, and the new flop joins no chain, so the scan shift simulation expects release 1.2's chain lengths.
+The new flop is clocked, so the clock latency and clock power checks count it as a register and leave out one
+spare flop fewer. The spare check reads the used spares from ``change_spares.txt``. A used spare must keep its
+cell and place from placement and have every pin connected, and only a flop's clock pin may be on a clock net.
+Every other spare must still be tied low, unclocked and with its outputs open. ``make eco-spares-fault`` shows the
+check failing on an unused spare wired to a changed net, on the used flop left out of the list, and on a used
+spare moved by one site or swapped to another Vt.
 
 Measured results
 ~~~~~~~~~~~~~~~~
