@@ -1480,6 +1480,10 @@ Every other spare must still be tied low, unclocked and with its outputs open. `
 check failing on an unused spare wired to a changed net, on the used flop left out of the list, and on a used
 spare moved by one site or swapped to another Vt.
 
+On run r24's layout with the routed change every own check passes. The standard-cell power is 1.80, 6.13 and
+18.61 mW (idle, one beat in four, full rate), each about 2.5 uW above release 1.2. The core clock reaches 8,095
+register pins, one more than in release 1.2, with the same latencies and skew at both corners.
+
 Measured results
 ~~~~~~~~~~~~~~~~
 
