@@ -1364,8 +1364,8 @@ Limits of the stage:
   after routing.
 - A net that only gained pins keeps its old wires here, but the routing step routes it again whole, so the
   clock leaf's delay does not stay exactly as it was (see Routing).
-- The floorplan and spare checks of release 1.2 take every spare as tied, so on the changed layout they must
-  count the used spares apart by the list in ``change_spares.txt``.
+- The floorplan and placement checks run on the placed design, ahead of any change, and take every spare as
+  tied. On the changed layout only the spare check runs, with the used spares of ``change_spares.txt``.
 
 Budgets
 -------
@@ -1535,6 +1535,21 @@ unchanged.
        which the interface leaves open
    * - four-state reset
      - no control output unknown after reset on the patched RTL
+
+``make eco-checks-final`` runs the project's own checks on the changed layout in ``build/eco/results``, with the
+synthesis of the patched RTL and, wherever a check reads the RTL, the patched copy's design file. Its results and
+the views of the changed layout are written to ``build/eco``. The floorplan, placement and scan chains are
+release 1.2's, and the new flop joins no chain, so the scan shift simulation expects release 1.2's chain lengths.
+The new flop is clocked, so the clock latency and clock power checks count it as a register and leave out one
+spare flop fewer. The spare check reads the used spares from ``change_spares.txt``. A used spare must keep its
+cell and place from placement and have every pin connected, and only a flop's clock pin may be on a clock net.
+Every other spare must still be tied low, unclocked and with its outputs open. ``make eco-spares-fault`` shows the
+check failing on an unused spare wired to a changed net, on the used flop left out of the list, and on a used
+spare moved by one site or swapped to another Vt.
+
+On run r24's layout with the routed change every own check passes. The standard-cell power is 1.80, 6.13 and
+18.61 mW (idle, one beat in four, full rate), each about 2.5 uW above release 1.2. The core clock reaches 8,095
+register pins, one more than in release 1.2, with the same latencies and skew at both corners.
 
 Measured results
 ~~~~~~~~~~~~~~~~
