@@ -33,7 +33,7 @@ include flow/views.mk
 include formal/standin.mk
 include scripts/clock_power.mk
 
-.PHONY: synth floorplan place cts grt route eco final signoff ci early check-place check-floorplan ir-place \
+.PHONY: synth floorplan place cts grt route eco final signoff signoff-base ci early check-place check-floorplan ir-place \
 	check-floorplan-fault check-place-fault lock-design-bench clock-probe check-sram-clocks check-sram-clocks-fault clean
 
 # flow stages. each stage is redone when the content of its inputs changes: the previous stage's database, its
@@ -219,8 +219,9 @@ lock-design-bench: $(RESULTS)/power_sources.toml
 
 ci: lock-design-bench eco-lock-design-bench check-place early check-floorplan check-floorplan-fault check-place-fault
 
-# the whole sign-off and the own checks on the final layout; both run, and either failing fails the target
-signoff: final views
+# release 1.2's whole sign-off and the own checks on its final layout; both run, and either failing fails the
+# target. make signoff is release 1.2.1's (eco/eco.mk), which builds this layout first.
+signoff-base: final views
 	status=0; \
 	signoff run $(CONFIG) -D results=$(RESULTS) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -123,3 +123,12 @@ eco-standin-fault: eco-tree
 	sed "s#$(ECO_TREE)/rtl/#$(ECO)/standin_fault/rtl/#" $(ECO_TREE)/design.json > $(ECO)/standin_fault/design.json
 	! formal/standin.sh check $(ECO)/standin_fault/check $(ECO)/standin_fault/design.json > $(ECO)/standin_fault.log 2>&1
 	grep "^FAIL standin: a proof reads rtl/tkf_lane.sv" $(ECO)/standin_fault.log
+
+# make signoff, release 1.2.1 from a clean checkout: release 1.2's layout, checked against its digest by make change, the change
+# and its route, the views of the changed layout, then its sign-off and the own checks on it
+.PHONY: signoff
+signoff: change-final eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-checks-final || status=1; \
+	exit $$status

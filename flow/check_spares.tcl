@@ -2,6 +2,7 @@
 read_db $::env(SPARE_ODB)
 source flow/design_queries.tcl
 source flow/spare_queries.tcl
+source flow/spare_used.tcl
 set block [ord::get_db_block]
 set failures 0
 proc fail {message} {
@@ -98,7 +99,7 @@ foreach cells_of_group [dict values $groups] {
   incr cells [dict size $cells_of_group]
 }
 puts "spares: [dict size $groups] groups, $cells cells"
-foreach problem [spare_problems $block $reference $used] {
+foreach problem [spare_problems_with_used $block $reference $used] {
   fail $problem
 }
 foreach problem [spare_reach_problems $block $::env(SPARE_REACH)] {

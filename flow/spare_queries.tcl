@@ -34,19 +34,12 @@ proc spare_groups {block} {
 
 # what is wrong with the spares of block, against the spares of reference where one is given: a group short of
 # a function, a spare of another master, not fixed, moved or turned, an input off its group's tie net, an output
-# that drives a net, or a tie net that reaches anything but its group. the spares named in used were taken by a
-# change in metal only: each must have every pin connected and none but a flop's clock pin on a clock net.
-proc spare_problems {block {reference ""} {used {}}} {
+# that drives a net, or a tie net that reaches anything but its group
+proc spare_problems {block {reference ""}} {
   set problems {}
   set groups [spare_groups $block]
   if {![dict size $groups]} {
     return [list "no spare group found"]
-  }
-  foreach name $used {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![is_spare $inst]} {
-      lappend problems "$name is listed as a used spare but is no spare of the layout"
-    }
   }
   dict for {group cells} $groups {
     foreach {function master} $::spare_functions {
@@ -85,10 +78,6 @@ proc spare_problems {block {reference ""} {used {}}} {
       lappend problems "tie net [$tie_net getName] of group $group reaches a port"
     }
     dict for {function inst} $cells {
-      if {[$inst getName] in $used} {
-        lappend problems {*}[used_spare_problems $inst $function]
-        continue
-      }
       foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type in {POWER GROUND}} continue
@@ -132,25 +121,6 @@ proc spare_problems {block {reference ""} {used {}}} {
     }
     foreach name [dict keys $before] {
       lappend problems "$name of the reference layout is missing"
-    }
-  }
-  return $problems
-}
-
-# a used spare: every signal pin connected, and only a flop's clock pin on a clock, which it must be on
-set ::spare_clock_ports {clk clk_ring}
-proc used_spare_problems {inst function} {
-  set problems {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set port [clock_port $iterm]
-    set clock_pin [expr {$function eq "flop" && [[$iterm getMTerm] getName] eq "CLK"}]
-    if {[$iterm getNet] eq "NULL"} {
-      lappend problems "[pin_name $iterm] of a used spare is open"
-    } elseif {$clock_pin && $port ni $::spare_clock_ports} {
-      lappend problems "[pin_name $iterm] of a used spare is on no clock net"
-    } elseif {!$clock_pin && [$iterm isInputSignal] && $port in $::spare_clock_ports} {
-      lappend problems "[pin_name $iterm] of a used spare is on a clock net of $port"
     }
   }
   return $problems

@@ -58,7 +58,7 @@ and 70 ps of skew stay missed (Open).
 |---|---|---|---|---|
 | 1.0 | 7cb8047 | r17 | SIGNOFF OPEN, 28 passed, mutants open | outline goal in the locked limits, hold models, mutant stand-in |
 | 1.1 | 3af8044 | r21 | SIGNOFF OPEN, 28 passed, mutants open | SRAM clock gates, tree and ECO stages for idle power, four release targets missed |
-| 1.2 | adds `runs/r24_release_1_2.rst` | r24 | SIGNOFF OPEN, 28 passed, mutants open | 59 spare groups in the base, hold-clock ECO step, digest of the base layers, skew and hold targets missed |
+| 1.2 | 076f6ca | r24 | SIGNOFF OPEN, 28 passed, mutants open | 59 spare groups in the base, hold-clock ECO step, digest of the base layers, skew and hold targets missed |
 
 No release is signed off. `doc/releases.rst` gives each release's run, figures, and what it closed and left open.
 
@@ -77,7 +77,7 @@ The project needs these installed tools:
 | Target | Does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, lock, design and bench of release 1.2.1 (`make eco-tree`), the flow through placement with `check-place` (every endpoint constrained, every constraint matched, legal macros, connected supplies, spares whole), `early`, and `check-floorplan`, each with its fault run |
-| `make signoff` | builds `final` and `views`, runs the whole sign-off with `--record` (writes `runs/signoff.csv`), then `make checks` |
+| `make signoff` | release 1.2.1, not yet run whole: release 1.2's layout (`final`), `change` (digest check, patch on spares), `change-route`, `change-final`, `eco-views`, sign-off of `signoff/levanzo_tkf_eco.toml` with `--record`, own checks; `make signoff-base` is release 1.2's |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | one flow stage and those ahead of it |
 | `make views` | hand-off views in `build/views`, listed in `doc/integration.rst` |
 | `make checks` | own checks on the final layout: `scan-shift`, `reset-x`, `sram-scan`, `utilization`, `slvt`, `power`, `clock-power`, `clock-latency`, `views-compare`, `mutant-standin`, `spares` |
