@@ -174,8 +174,8 @@ Beat k of a vector holds elements 32k to 32k+31, with element 32k+j as a signed 
 scan with N vectors of B beats takes exactly N x B beats, vector after vector. The port carries no vector marker,
 so vector boundaries follow from the beat count alone.
 
-``vec_ready`` is high only while a scan is streaming (its descriptor is running and not all last beats of its
-vectors have been accepted), the post-reset clear has finished, ``CONTROL.PAUSE`` is 0 and the candidate queue has
+``vec_ready`` is high only while a scan is streaming (from the second cycle after its descriptor starts until all
+last beats of its vectors have been accepted), the post-reset clear has finished, ``CONTROL.PAUSE`` is 0 and the candidate queue has
 room under the credit rule of the specification. The engine takes a beat in each cycle in which ``vec_valid`` and
 ``vec_ready`` are both high, and it places no other rule on ``vec_valid``. ``vec_ready`` can fall without a
 transfer. Beats offered outside a scan wait until the next scan streams.
@@ -333,9 +333,9 @@ Order and acceptance
 Commands execute in the order in which they are accepted. At most one scan is running (streaming, finishing or
 draining), and at most one further descriptor is held.
 
-* A descriptor is accepted when no descriptor is held. If no scan is running it starts at once, or at the end of
-  the post-reset clear, and ``vec_ready`` can rise from the fifth cycle after its acceptance. Otherwise it is held,
-  and it starts in the cycle after the trailer of the running scan has been accepted at the result port, with
+* A descriptor is accepted when no descriptor is held. It is held. If no scan is running it starts in the second
+  cycle after its acceptance, but not before the post-reset clear has finished, and ``vec_ready`` can rise from the
+  fifth cycle after its acceptance. Otherwise it starts in the cycle after the trailer of the running scan has been accepted at the result port, with
   ``vec_ready`` able to rise from the fourth cycle after that transfer.
 * A descriptor offered while one is held waits at the port, and the commands behind it wait too. It is accepted at
   the earliest in the second cycle after the trailer of the running scan has been accepted.
@@ -524,8 +524,9 @@ Registers are 16 bits wide at 8-bit word addresses.
 
 ``STATUS`` reads 0x0011 after a core reset while the post-reset clear runs, and 0x0010 once it has finished. Bit 1
 is registered, so it shows whether the scan was streaming in the previous cycle. Bit 2 is set while a descriptor is
-running and bit 1 is clear. It is therefore also set in the first two cycles of a scan and while the trailer of an
-illegal descriptor is pending. A running scan always shows bit 1 or bit 2.
+running and bit 1 is clear. It is therefore also set in the two cycles after a scan starts and while the trailer of
+an illegal descriptor is pending. From the cycle after its start, a running scan always shows bit 1 or bit 2. Bit 3
+is set from the cycle after a descriptor is accepted up to and including the cycle in which it starts.
 
 A write of 1 to an ``ERROR`` bit clears it, and the response to a write of ``ERROR`` carries the register after the
 write. Each counter is 32 bits wide. A read of LO returns bits 15:0 and captures bits 31:16 in a shadow of that
@@ -536,8 +537,8 @@ write to LO clears the counter whatever the data, and leaves the shadow unchange
 reaches THRESHOLD is inserted when fewer than K entries are held or when its key beats the K-th best key held, so
 the count at the end of a scan does not depend on timing. The inserts of a cycle are added one cycle later.
 
-``STALLS`` depends on timing, so a checker can only bound it. It counts the cycles at the start of each scan
-before ``vec_ready`` first rises, the cycles held off by ``CONTROL.PAUSE``, the cycles in which the full
+``STALLS`` depends on timing, so a checker can only bound it. It counts the cycles from the second cycle after each scan
+starts until ``vec_ready`` first rises (one cycle when nothing else holds it low), the cycles held off by ``CONTROL.PAUSE``, the cycles in which the full
 candidate queue holds the stream off at the rates given under Throughput, and the cycles in which ``vec_ready`` is
 low after the final beat of a scan was not offered. In bench run limits at 32 lanes, the 64-dimension scan with
 every vector passing took 1,600 beats in 2,747 cycles and stalled in 1,147 of them, and the 128-dimension scan with
@@ -627,8 +628,9 @@ checker must accept either outcome.
        the rule above. An unknown opcode is consumed at once, and it sets ``ERROR.BAD_OPCODE`` before a held
        descriptor starts.
    * - a command during the post-reset clear
-     - A descriptor is accepted and starts when the clear has finished, and the trailer of an illegal descriptor
-       waits for the same. A query load proceeds.
+     - A descriptor is accepted and held until the clear has finished, and the commands behind it wait as behind
+       any held descriptor. The trailer of an illegal descriptor waits for the same. A query load ahead of any
+       descriptor proceeds.
    * - a command during a drain
      - A query load proceeds. A descriptor is held until the trailer has been accepted.
    * - vector beats of the next scan while the running scan finishes or drains
