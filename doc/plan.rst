@@ -1458,9 +1458,12 @@ that rate is below 0.570 beats per cycle at 64 dimensions, 0.855 at 96 or 1 at 1
 each of the first two streams is held off, where it expects at least 12 entries queued.
 
 The RTL assertions check the decision latency, the insert length, the copy of K, the heap nodes above K, the queue
-room and grant, the query writes, the held descriptor and the ring forwarding buffer. They are active only after
-three consecutive cycles of reset, because the state before the first reset is random and a reset synchronizer can
-start with a short false reset.
+room and grant, the query writes, the held descriptor and the ring forwarding buffer. They are armed by three
+consecutive cycles of reset with ``scan_en`` low, because the state before the first reset is random and a reset
+synchronizer can start with a short false reset. ``scan_en`` disarms them at the first clock edge at which it is
+high, since a shift leaves scan data in every flop, and they stay off through the capture cycles that follow until
+the next such reset in ``func`` or ``capture``. The SRAM wrappers' check that a clock edge reaches a macro exactly
+when its enable or ``scan_en`` is set holds in every mode and is never disarmed.
 
 The four-state reset simulation checks that ``vec_ready``, ``cmd_ready``, ``res_valid``, ``res_last`` and
 ``ring_out_valid`` stay known after reset, with random inputs. It leaves ``scan_out`` out, because in
@@ -1474,8 +1477,11 @@ only on release 1.2's layout. The register block already decides for its answer 
 legal, so the change is one flop with its next state, set by a performed access that is not legal and cleared by a
 write of 1 to bit 3 or by a core reset, and bit 3 of the read and write data of ``ERROR``.
 
-The sources of release 1.2 stay as they are, so that make still rebuilds its layout. The change is held as three
-patches in ``eco/``, on the register block, the model and the case generator. ``make eco-tree`` copies the RTL, the
+The release also holds the RTL assertions off in shift as Verification states. This is a change to simulation code
+alone, made in the five units that carry functional assertions.
+
+The sources of release 1.2 stay as they are, so that make still rebuilds its layout. The changes are held as four
+patches in ``eco/``, on the register block, the assertions of the five units, the model and the case generator. ``make eco-tree`` copies the RTL, the
 model, the generator, the testbenches and the SRAM models to ``build/eco/tree``, applies the patches, and stops if
 one needs fuzz or leaves a reject. It then generates the cases again with the patched generator and writes the
 copy's design file, whose paths lead from the project's root into the copy. The testbench opens
@@ -1486,6 +1492,15 @@ that design file with the same locked limits. ``make eco-cases-check`` compares 
 generator writes, ``make eco-reset-x`` runs the four-state reset simulation on the patched RTL, and
 ``make eco-faults`` shows each of these and the patch step failing on a bad input. CI runs lock, design and bench of
 release 1.2.1 (``make eco-lock-design-bench``).
+
+``make eco-shift-after-use`` runs ``tests/shift_after_use_tb.sv`` on the patched RTL with its assertions armed. Each
+seed (1 to 3) runs two or three scans, a shift of 300 to 600 cycles at 10 ns with ``scan_en`` and ``test_mode``
+high and random ``scan_in``, both resets at their minimum lengths and one or two further scans, and checks every
+result against those that the bench computes. Release 1.2's RTL fails it at the heap bank's check of node 7 above
+K (``make eco-shift-after-use-fault``). ``make eco-assertions-netlist`` synthesizes release 1.2's RTL with the
+assertion patch alone, with the synth stage's settings, and sign-off's ``equiv`` check proves the delivered layout
+against that synthesis. The synthesis differs from release 1.2's in the threshold-voltage flavour of four buffers
+and the order of one gate in the candidate queue, because yosys maps that module again.
 
 The cases of release 1.2.1 differ from those of release 1.2 in their steps alone. A read of ``ERROR`` during
 traffic must show the bit, because only the ring's own accesses set it and the node performs them in order.
@@ -1650,7 +1665,9 @@ of survivor 11 and the reset flags of survivor 12 are proved unbounded on the un
 resets that begin once a scan has loaded the vector length register, and the flop pick of release 1.0's survivor
 32 is still proved. The index order of takes at every bank, with no SRAM compare decided by the index (survivors 1
 and 25), and the query read in the cycle before each lane load (survivor 16) are assertions bound into the
-testbench over its twelve runs. ``make mutant-standin-fault`` fails on a defect for each fact.
+testbench over its twelve runs. ``make mutant-standin-fault`` fails on a defect for each fact. Given the design
+file of a patched copy, the proofs and the bench read the copy's units, and ``make eco-standin-fault`` shows the
+lane proof failing on a copy whose reduction tree loads the products in every cycle.
 
 The README lists the current release's targets against its measured figures and the items still open, and
 *Levanzo-TKF release history* gives the figures of each release and what it closed.

@@ -5,7 +5,7 @@
 # generator.
 ECO = $(BUILD)/eco
 ECO_TREE = $(ECO)/tree
-ECO_PATCHES = eco/tkf_csr.patch eco/tkf_model.patch eco/gen_cases.patch
+ECO_PATCHES = eco/tkf_csr.patch eco/tkf_checks.patch eco/tkf_model.patch eco/gen_cases.patch
 ECO_SOURCES = design.json $(RTL) model/tkf_model.py tests/gen_cases.py $(wildcard tests/*.sv) $(wildcard tb/*.sv) \
 	$(wildcard sim/*.sv)
 INPUTS_eco_tree = $(ECO_PATCHES) $(ECO_SOURCES) eco/tree_design.py
@@ -18,7 +18,7 @@ ECO_APPLY = for patch in $(2); do \
 ECO_CONFIG = signoff/levanzo_tkf_eco.toml
 
 .PHONY: eco-tree eco-cases-check eco-reset-x eco-checks eco-faults eco-patch-fault eco-cases-fault eco-reset-x-fault \
-	eco-checks-final eco-spares-fault eco-standin-fault \
+	eco-checks-final eco-spares-fault eco-standin-fault eco-shift-after-use eco-shift-after-use-fault \
 	eco-lock-design-bench
 
 eco-tree: $(ECO_TREE)/design.json
@@ -41,13 +41,47 @@ eco-cases-check: eco-tree
 eco-reset-x: eco-tree
 	scripts/reset_x.sh $(ECO_TREE)/design.json $(CHECKS)/eco_reset_x_rtl
 
-eco-checks: eco-cases-check eco-reset-x
+# a scan shift after functional use, then both resets and traffic, with the patched RTL's assertions armed
+eco-shift-after-use: eco-tree
+	scripts/shift_after_use.sh $(CHECKS)/eco_shift_after_use $(ECO_TREE)/design.json
+
+eco-checks: eco-cases-check eco-reset-x eco-shift-after-use eco-assertions-netlist
+
+# the assertion patch alone changes simulation code only. release 1.2's RTL with it is synthesized with the synth
+# stage's settings, and sign-off's equivalence check proves the delivered layout against that synthesis.
+ASSERTIONS = $(ECO)/assertions
+ASSERTIONS_SYNTH_RESULTS = $(ASSERTIONS)/synth/results/asap7/levanzo_tkf/base
+ASSERTIONS_RESULTS = $(ASSERTIONS)/results
+ASSERTIONS_RTL = $(patsubst rtl/%,$(ASSERTIONS)/rtl/%,$(RTL))
+
+.PHONY: eco-assertions-netlist
+eco-assertions-netlist: $(FINAL_ODB) $(RESULTS)/power_sources.toml
+	rm -rf $(ASSERTIONS)
+	mkdir -p $(ASSERTIONS) $(ASSERTIONS_RESULTS)
+	cp -r rtl $(ASSERTIONS)
+	$(call ECO_APPLY,$(ASSERTIONS),eco/tkf_checks.patch)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ASSERTIONS)/synth \
+		NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_FILES="$(ASSERTIONS_RTL)" \
+		do-yosys-canonicalize do-yosys > $(ASSERTIONS)/synth.log 2>&1
+	ln -s $(CURDIR)/$(ASSERTIONS_SYNTH_RESULTS)/1_2_yosys.v $(ASSERTIONS_RESULTS)/1_2_yosys.v
+	for file in 6_final.odb 6_final.gds power_sources.toml; do ln -s $(CURDIR)/$(RESULTS)/$$file $(ASSERTIONS_RESULTS)/$$file || exit 1; done
+	signoff run signoff/levanzo_tkf.toml --only equiv -j $(THREADS) -D results=$(ASSERTIONS_RESULTS) \
+		--out $(ASSERTIONS)/signoff > $(ASSERTIONS)/equiv.txt 2>&1
+	grep "^PASS  equiv " $(ASSERTIONS)/equiv.txt
 
 # the configuration takes release 1.2's power sources, which the floorplan writes
 eco-lock-design-bench: eco-tree $(RESULTS)/power_sources.toml
 	signoff run $(ECO_CONFIG) --only lock,design,bench
 
-eco-faults: eco-patch-fault eco-cases-fault eco-reset-x-fault
+eco-faults: eco-patch-fault eco-cases-fault eco-reset-x-fault eco-shift-after-use-fault eco-standin-fault
+
+# release 1.2's RTL, whose assertions stay armed through the shift, must fail the same run
+eco-shift-after-use-fault:
+	@mkdir -p $(CHECKS)
+	! scripts/shift_after_use.sh $(CHECKS)/eco_shift_after_use_fault design.json \
+		> $(CHECKS)/eco_shift_after_use_fault.log 2>&1
+	grep "^FAIL shift after use: seed 1, assertion fired: heap node 7 above k holds an entry" \
+		$(CHECKS)/eco_shift_after_use_fault.log
 
 # the register patch on a copy in which the line that declares error_q has changed must not apply
 eco-patch-fault:
@@ -114,15 +148,17 @@ eco-spares-fault:
 		$(CHECK_OPENROAD) flow/check_spares.tcl > $(ECO_CHECKS)/spares_fault_resized.log 2>&1
 	grep "^FAIL spares: $(ECO_SPARE_FIRST) is resized from" $(ECO_CHECKS)/spares_fault_resized.log
 
-# the stand-in proofs read the root's RTL, so a copy whose lane differs from it must be refused
+# the stand-in proofs read the copy's units, so a copy whose reduction tree loads the lane products in every
+# cycle must fail the lane proof
 eco-standin-fault: eco-tree
 	rm -rf $(ECO)/standin_fault
 	mkdir -p $(ECO)/standin_fault
 	cp -r $(ECO_TREE)/rtl $(ECO)/standin_fault
-	echo "// changed" >> $(ECO)/standin_fault/rtl/tkf_lane.sv
+	sed -i "s/^      op_valid <= s1_valid;$$/      op_valid <= 1'b1;/" $(ECO)/standin_fault/rtl/tkf_reduce.sv
+	test $$(diff $(ECO_TREE)/rtl/tkf_reduce.sv $(ECO)/standin_fault/rtl/tkf_reduce.sv | grep -c "^>") -eq 1
 	sed "s#$(ECO_TREE)/rtl/#$(ECO)/standin_fault/rtl/#" $(ECO_TREE)/design.json > $(ECO)/standin_fault/design.json
 	! formal/standin.sh check $(ECO)/standin_fault/check $(ECO)/standin_fault/design.json > $(ECO)/standin_fault.log 2>&1
-	grep "^FAIL standin: a proof reads rtl/tkf_lane.sv" $(ECO)/standin_fault.log
+	grep "^FAIL lane product load (survivor 11): counterexample" $(ECO)/standin_fault.log
 
 # make signoff, release 1.2.1 from a clean checkout: release 1.2's layout, checked against its digest by make change, the change
 # and its route, the views of the changed layout, then its sign-off and the own checks on it

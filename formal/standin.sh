@@ -148,21 +148,25 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
   fi
 }
 
-# the proofs read the root's RTL, so a design file's copy must hold the same units
+# a design file's copy is proved on its own units, so each proof is written again with the copy's paths
 rtl=$root/rtl
+proofs=$here
 if [ "$design" != design.json ]; then
   rtl=$root/$(dirname "$(cd "$root" && python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["files"][0])' "$design")") \
     || { echo "FAIL standin: $design can't be read"; exit 1; }
   [ "$mode" = check ] || { echo "FAIL standin: the faults run on the root's RTL alone"; exit 1; }
-  for file in $(sed -n "s#^\.\./rtl/##p" "$here"/*.sby | sort -u); do
-    cmp -s "$root/rtl/$file" "$rtl/$file" || { echo "FAIL standin: a proof reads rtl/$file, which $design changes"; exit 1; }
+  proofs=$output/proofs
+  mkdir -p "$proofs"
+  for sby_file in "$here"/*.sby; do
+    sed -e "s#^\.\./rtl/#$rtl/#" -e "s#^\([a-z_]*\.sv\)\$#$here/\1#" "$sby_file" > "$proofs/$(basename "$sby_file")"
+    ! grep -q "^\.\./" "$proofs/$(basename "$sby_file")" || { echo "FAIL standin: $sby_file reads a file outside rtl/"; exit 1; }
   done
 fi
 
 if [ "$mode" = check ]; then
-  prove heap_drain "heap drain pick (release 1.0 survivor 32)" "$here/heap_drain.sby" "" PASS
-  prove lane_load "lane product load (survivor 11)" "$here/lane_load.sby" proof PASS
-  prove reduce_reset "reduce reset flags (survivor 12)" "$here/reduce_reset.sby" proof PASS
+  prove heap_drain "heap drain pick (release 1.0 survivor 32)" "$proofs/heap_drain.sby" "" PASS
+  prove lane_load "lane product load (survivor 11)" "$proofs/lane_load.sby" proof PASS
+  prove reduce_reset "reduce reset flags (survivor 12)" "$proofs/reduce_reset.sby" proof PASS
   bench "$rtl" "$output/bench"
 else
   # emit order that never runs out, so a node stays picked after the flop nodes are sent. the clear is cut to
