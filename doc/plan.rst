@@ -1495,7 +1495,7 @@ release 1.2.1 (``make eco-lock-design-bench``).
 
 ``make eco-shift-after-use`` runs ``tests/shift_after_use_tb.sv`` on the patched RTL with its assertions armed. Each
 seed (1 to 3) runs two or three scans, a shift of 300 to 600 cycles at 10 ns with ``scan_en`` and ``test_mode``
-high and random ``scan_in``, both resets at their minimum lengths and one or two further scans, and checks every
+high and random ``scan_in``, broken by two capture cycles in its middle, both resets at their minimum lengths and one or two further scans, and checks every
 result against those that the bench computes. Release 1.2's RTL fails it at the heap bank's check of node 7 above
 K (``make eco-shift-after-use-fault``). ``make eco-assertions-netlist`` synthesizes release 1.2's RTL with the
 assertion patch alone, with the synth stage's settings, and sign-off's ``equiv`` check proves the delivered layout

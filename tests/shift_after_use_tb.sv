@@ -404,7 +404,16 @@ module shift_after_use_tb;
     ring_half = SHIFT_PERIOD / 2;
     scan_en = 1'b1;
     test_mode = 1'b1;
-    repeat (cycles) begin
+    repeat (cycles / 2) begin
+      scan_in = next_word(state);
+      @(negedge clk);
+    end
+
+    // two capture cycles between the loads, as in a scan test
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (cycles - cycles / 2) begin
       scan_in = next_word(state);
       @(negedge clk);
     end
