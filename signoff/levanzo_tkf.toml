@@ -124,23 +124,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
 
-# hand-off views, committed with make views as their generator
+# release 1.2's hand-off views, committed with make views as their generator; views/ holds the current release's
 [[rebuilt]]
-committed = "views/levanzo_tkf.lef"
+committed = "views/release_1_2/levanzo_tkf.lef"
 built = "build/views/levanzo_tkf.lef"
 
 [[rebuilt]]
-committed = "views/levanzo_tkf_ss.lib"
+committed = "views/release_1_2/levanzo_tkf_ss.lib"
 built = "build/views/levanzo_tkf_ss.lib"
 
 [[rebuilt]]
-committed = "views/levanzo_tkf_ff.lib"
+committed = "views/release_1_2/levanzo_tkf_ff.lib"
 built = "build/views/levanzo_tkf_ff.lib"
 
 [[rebuilt]]
-committed = "views/levanzo_tkf_ss_hold.lib"
+committed = "views/release_1_2/levanzo_tkf_ss_hold.lib"
 built = "build/views/levanzo_tkf_ss_hold.lib"
 
 [[rebuilt]]
-committed = "views/levanzo_tkf_ff_hold.lib"
+committed = "views/release_1_2/levanzo_tkf_ff_hold.lib"
 built = "build/views/levanzo_tkf_ff_hold.lib"
