@@ -23,8 +23,9 @@ $(ECO_SYNTH_RESULTS)/1_2_yosys.v: $(DIGESTS)/change_synth
 # the change: the start layout's digest is checked, its netlist written, the patch found and proved against
 # the changed netlist (flow/change_patch.py), then built from spares (flow/change.tcl). the changed nets are
 # listed in change_nets.txt for the routing step. a dry run on another database sets CHANGE_START and an empty
-# CHANGE_START_CHECK, since the digest is the final layout's.
-CHANGE_START = $(FINAL_ODB)
+# CHANGE_START_CHECK, since the digest is the final layout's. the start is named by its path and not by FINAL_ODB,
+# which eco-checks-final points at the changed layout, so that the checks never remake the change on its own result.
+CHANGE_START = $(RESULTS)/6_final.odb
 CHANGE_START_CHECK = base-digest-check
 CHANGE_OPENROAD = openroad -no_init -threads 1 -exit
 CHANGE_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
