@@ -1,7 +1,8 @@
 # release 1.2.1: the changed nets are routed alone, in a session read from the patched layout's DEF in which every
 # other net is held as special wiring, and their wires are spliced into the patched database. the final outputs
-# are then made from it by the flow's final stage, in a work folder of its own.
-CHANGE_RELEASE = $(FINAL_ODB)
+# are then made from it by the flow's final stage, in a work folder of its own. release 1.2's layout is named by
+# its path, because eco-checks-final points FINAL_ODB at the changed layout.
+CHANGE_RELEASE = $(RESULTS)/6_final.odb
 CHANGE_RELEASE_SDC = $(RESULTS)/6_final.sdc
 CHANGE_ROUTE = $(ECO)/route
 CHANGE_FINAL = $(ECO)/final
