@@ -387,9 +387,10 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
        wiring, and the result is spliced into the changed layout. ``[frozen]`` holds the wires and vias of every
        routing layer with only the changed nets excepted.
      - ``frozen``, ``drc`` and ``routing`` at the sign-off of release 1.2.1, and its skew figure
-     - in part: on run r24's layout the change stage's 20 nets routed with no violation, every other net kept
-       its wires and vias, and ``frozen`` (20 nets rerouted, all excepted), ``routing``, ``drc`` and ``lvs``
-       passed on the result. The sign-off of release 1.2.1 and its skew figure are open.
+     - passed: in run r25, the sign-off of release 1.2.1, the 20 changed nets routed with no violation, every
+       other net kept its wires and vias, ``frozen`` (0 cells added, removed, moved or resized, 20 nets
+       rerouted, all excepted), ``routing``, ``drc`` and ``lvs`` passed, and skew and the port registers' spread
+       at SS read 73.6 ps and 35.2 ps, as in release 1.2
    * - E2
      - The tree builder stops on a dont_touch flop (ODB-0370). The tied-off spare flops would fail the floorplan
        check (a flop without scan) and the placement check (unclocked clock pins in ``check_setup``) in CI.
@@ -418,7 +419,7 @@ built on release 1.2's layout, and E4 joins the two. The status column gives the
        orientation, every pin shape and the outline) with its generator, and a change in metal only starts from
        a rebuilt layout only if ``make base-digest-check`` passes on it.
      - ``make base-digest-check`` on the rebuilt start, and ``make base-digest-fault`` (one cell moved by a site)
-     - in part: ``views/levanzo_tkf.base.txt`` holds the digest of run r23's final layout; run r24, the clean run of release 1.2, rebuilt a layout whose digest equals it (``make base-digest-check`` passed), and ``make base-digest-fault`` failed as it must on both builds; the build of release 1.2.1 has not used it yet
+     - in part: ``views/levanzo_tkf.base.txt`` holds the digest of run r23's final layout; run r24, the clean run of release 1.2, rebuilt a layout whose digest equals it (``make base-digest-check`` passed), and ``make base-digest-fault`` failed as it must on both builds; in run r25 the change stage started only after the check passed on release 1.2's layout rebuilt from an empty build, and the changed layout's base layers and pins equal the same digest
    * - E5
      - One access is performed in a cycle and a write to ``ERROR`` is legal, so the set and the clear of the new
        error bit never meet and the planned case for both in one cycle cannot be generated. The random writes to

@@ -5,8 +5,11 @@ Levanzo-TKF is delivered as one flat hard macro, one copy for each DDR5 channel 
 and registers are specified in *Levanzo-TKF interface*, and clocks, resets, floorplan and budgets in
 *Levanzo-TKF specification*. Release 1.1 is the commit that adds the record of run r21, one clean ``make
 signoff`` of commit 255341e, and its views came from run r20, which run r21 built byte-identical. Release 1.2 adds spare
-cells. Its views in ``views/`` came from run r23, and run r24, the clean run of release 1.2, built them
-byte-identical. Its ports, pins and outline are release 1.1's, and its clock insertion is 361.8 ps at SS.
+cells, and its views, which run r24 built byte-identical to run r23's, are kept in ``views/release_1_2``. Release
+1.2.1 changes release 1.2's layout in metal only and adds ``ERROR.BAD_ADDRESS``. Its views in ``views/`` come from
+run r25, whose second build of the change wrote them byte-identical. Its LEF equals release 1.2's, and its Liberty
+models differ from release 1.2's by at most 1.8 ps. Ports, pins and outline are release 1.1's, and the clock
+insertion is 361.8 ps at SS.
 Release 1.0 is commit 7cb8047, whose views came from run r17, one clean ``make
 signoff`` of that commit. The figures below come from run r14 (layout of commit 0612281) unless a line names
 another run; runs r16 and r17 rebuilt the same layout with the same figures. Release 1.1 keeps the ports, pins,
@@ -284,7 +287,8 @@ for a late change in metal only, as the specification describes under Spare cell
 a tie cell in each group and their outputs are open, so they have no function, draw only leakage and lie on no
 timing path. A chip-level equivalence check sees them as unobserved logic. The spare flops have no clock, so a
 four-state simulation shows them unknown for the whole run, and a chip's check of unclocked registers must count
-them apart by name, as the block's own checks do.
+them apart by name, as the block's own checks do. Release 1.2.1 uses nine of them in groups 1_5 and 2_5, listed in
+*Levanzo-TKF specification* (Changes in metal only). Its flop ``spare_2_5_flop`` is clocked and in no scan chain.
 
 Timing at the top
 -----------------

@@ -1255,7 +1255,7 @@ The final outputs are made from the spliced database by the flow's own final sta
 (``make change-final``), so that the GDS is streamed from a DEF in the folder where the KLayout technology
 finds its LEFs. They are copied to ``build/eco/results`` as ``6_final.*``.
 
-On release 1.2's layout (run r24) the change of release 1.2.1 was routed as follows.
+On release 1.2's layout (runs r24 and r25, which built the same layout) the change of release 1.2.1 was routed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1266,9 +1266,9 @@ On release 1.2's layout (run r24) the change of release 1.2.1 was routed as foll
    * - changed nets routed
      - 20, 313 um and 537 vias on M2 to M6 (63, 120, 62, 19 and 47 um), none on M1 or M7
    * - detailed router
-     - 0 violations after three iterations, 2 min 39 s at 4 threads, 4.9 GB
+     - 0 violations, after 2 min 39 s at 4 threads (4.9 GB) in run r24 and 85 s in run r25
    * - held nets
-     - 66,790 with 1,577,093 shapes, all equal to run r24's
+     - 66,790 with 1,577,093 shapes, all equal to release 1.2's
    * - ``make change-route`` and ``make change-final``
      - 11 min 44 s, 5.1 GB at most
    * - sign-off on the result
@@ -1562,9 +1562,9 @@ Every other spare must still be tied low, unclocked and with its outputs open. `
 check failing on an unused spare wired to a changed net, on the used flop left out of the list, and on a used
 spare moved by one site or swapped to another Vt.
 
-On run r24's layout with the routed change every own check passes. The standard-cell power is 1.80, 6.13 and
-18.61 mW (idle, one beat in four, full rate), each about 2.5 uW above release 1.2. The core clock reaches 8,095
-register pins, one more than in release 1.2, with the same latencies and skew at both corners.
+On the changed layout of run r25 every own check passes. The standard-cell power is 1.80, 6.13 and 18.61 mW
+(idle, one beat in four, full rate), each about 2.5 uW above release 1.2. The core clock reaches 8,095 register
+pins, one more than in release 1.2, with the same latencies and skew at both corners.
 
 Measured results
 ~~~~~~~~~~~~~~~~

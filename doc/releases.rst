@@ -2,27 +2,41 @@ Levanzo-TKF release history
 ===========================
 
 A release of Levanzo-TKF is one commit of this repository, checked by one ``make signoff`` of its flow from an
-empty build. Each release stays buildable from its commit. Releases 1.0, 1.1 and 1.2 all read SIGNOFF OPEN with
-the mutant draw as the only open check, so none is signed off. The figures of each run stand in its record under
+empty build. Each release stays buildable from its commit. Releases 1.0, 1.1, 1.2 and 1.2.1 all read SIGNOFF OPEN
+with the mutant draw as the only open check, so none is signed off. The figures of each run stand in its record under
 ``runs/``, and ``runs/runs.rst`` lists the runs.
 
-Release 1.2.1, not released
----------------------------
+Release 1.2.1
+-------------
 
-Release 1.2.1 adds ``ERROR`` bit 3, ``BAD_ADDRESS`` (*Levanzo-TKF interface*, Register map), made in metal only on
-release 1.2's routed layout (*Levanzo-TKF specification*, Changes in metal only). Release 1.2's RTL, model,
-generator, cases and flow stay as they are: ``eco/`` holds the patches that ``make eco-tree`` applies to a copy,
-whose cases its patched generator writes again, and ``signoff/levanzo_tkf_eco.toml`` judges the changed layout
-with the same limits, a ``[frozen]`` table against release 1.2's layout, ``equiv`` against the synthesis of the
-patched RTL and ``rtl`` against the patched RTL. ``make change`` rebuilds nothing: it checks the rebuilt release 1.2
-layout against its committed digest, finds the changed registers, proves a patch over existing nets and builds it
-from eight spare gates and one spare flop, and ``make change-route change-final`` routes only the twenty changed
-nets and writes the final outputs.
+Release 1.2.1 is the commit that adds ``runs/r25_release_1_2_1.rst``, the record of run r25. It adds ``ERROR``
+bit 3, ``BAD_ADDRESS`` (*Levanzo-TKF interface*, Register map), made in metal only on release 1.2's routed layout
+(*Levanzo-TKF specification*, Changes in metal only), and holds the RTL assertions off in shift until the next reset
+(*Levanzo-TKF specification*, Verification). Release 1.2's RTL, model, generator, cases and flow stay as they are.
+``eco/`` holds the four patches that ``make eco-tree`` applies to a copy, whose cases its patched generator writes
+again, and ``signoff/levanzo_tkf_eco.toml`` judges the changed layout with the same limits, a ``[frozen]`` table
+against release 1.2's layout, ``equiv`` against the synthesis of the patched RTL and ``rtl`` against the patched RTL.
+``make change`` checks the rebuilt release 1.2 layout against its committed digest, finds the changed registers,
+proves a patch over existing nets and builds it from eight spare gates and one spare flop, and ``make change-route
+change-final`` routes only the twenty changed nets. The assertion patch changes simulation code only, and
+sign-off's ``equiv`` proves the delivered layout against the synthesis of release 1.2's RTL with that patch alone.
 
-On run r24's layout the stages gave a patch that ``equiv``, ``rtl`` and ``structure`` prove, twenty nets routed
-with no violation while every other net kept its wires and vias, and ``frozen`` (0 cells added, removed, moved or
-resized), ``routing``, ``drc`` and ``lvs`` passed. The release needs one clean ``make signoff`` that builds release
-1.2's layout and then the change, and its record.
+Run r25 built release 1.2's layout from an empty build with ``make final`` of commit c03fd4f, whose flow stages read
+the same files as those of release 1.2. ``make views`` then wrote views byte-identical to release 1.2's, and the
+change stage's digest check passed. ``make change-final eco-views`` at commit 1210150 built the change, whose views
+were committed in 3ef7785, and ``make signoff`` of 3ef7785 on the same build redid no stage and read SIGNOFF OPEN
+with 28 checks passed and the mutant draw as its only open item. The own checks on the changed layout
+(``make eco-checks-final``) stopped once in that run, because ``views-compare`` made the change again on its own
+result. They passed in full at commit 87ceddf, which names the change's start by its path, and in which the route
+and final stage ran a second time and wrote views byte-identical to the committed ones. Commit e35b60d names the
+route's start by its path too. No single uninterrupted ``make signoff`` from an empty build stands behind this
+release.
+
+Against release 1.2 no cell was added, removed, moved or resized, 20 nets were routed again, setup at SS moved from
++8.98 to +8.95 ps, hold at FF from +3.75 to +3.76 ps and shift setup from +102.0 to +94.2 ps, on the core reset
+that the new gates load. Insertion (361.8 ps), skew (73.6 ps) and the port registers' spread (35.2 ps) are
+within 0.01 ps of release 1.2, and the standard-cell power at idle, one beat in four and full rate rises by 2.5 uW
+at most (1.80, 6.13 and 18.61 mW). The record gives the figures and what was not run.
 
 Release 1.2
 -----------

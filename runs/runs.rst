@@ -249,13 +249,23 @@ hold is at FF. Area is standard-cell area without taps and macros.
      - 0
      - 9,249
      - 67,092 final
+   * - r25 (32 lanes)
+     - c03fd4f (release 1.2's layout from an empty build), then 3ef7785, release 1.2.1 in metal only
+     - GDS, sign-off and views of the changed layout; met but for the mutant draw
+     - +8.95 (signoff)
+     - 0
+     - +3.76 (signoff)
+     - 0
+     - 0
+     - 9,249
+     - 67,092 final
 
 Records: ``r01_lanes.rst``, ``r02_place_32.rst``, ``r04_dirty_route.rst``, ``r05_place_16.rst``,
 ``r06_clock_tree.rst``, ``r07_first_signoff.rst``, ``r08_eco_signoff.rst``, ``r09_32_lanes_first_pass.rst``,
 ``r10_32_lanes_clean_stopped.rst``, ``r11_32_lanes_signoff.rst``, ``r12_port_clock.rst``,
 ``r13_hold_pass.rst``, ``r14_port_clock_hops.rst``, ``r16_clean_signoff.rst``, ``r17_release.rst``,
 ``r18_release_1_1_trial.rst``, ``r20_release_1_1.rst`` (runs r19 and r20), ``r21_release_1_1.rst`` and
-``r22_spares.rst`` (runs r22 and r23) and ``r24_release_1_2.rst``. Run r15, a second
+``r22_spares.rst`` (runs r22 and r23), ``r24_release_1_2.rst`` and ``r25_release_1_2_1.rst``. Run r15, a second
 clean clone of a40870d started as a reproducibility check and stopped in its detailed route, is described in the
 record of run r14. The placement at 16 lanes before
 the heap bank rework (WNS +0.8 ps in the flow SDC) decided nothing further and has no record.
@@ -270,9 +280,10 @@ runs r17's and r20's final netlists by part of the tree (``make clock-power``). 
 same names ending in ``_r20`` run r20's, each written by ``make power`` (``scripts/power.sh``); run r21 wrote
 the same four files byte for byte. The files ending in ``_r23`` are run r23's, with the spares in a row of their
 own, and ``clock_power_idle_r23.txt`` comes from ``make clock-power`` on run r23's build after the spare flops were
-counted apart. Run r24 wrote the same four files byte for byte.
+counted apart. Run r24 wrote the same four files byte for byte. The files ending in ``_r25`` are release 1.2.1's,
+from ``make eco-checks-final`` on the changed layout of run r25.
 
-``layout.png`` is the final GDS of run r24 (release 1.2, with the spare groups), drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
+``layout.png`` is the final GDS of run r25 (release 1.2.1, the spare groups and the change in metal), drawn by ``flow/picture_source.tcl`` and ``flow/layout_picture.py``
 (``make picture``): the routing density of M2 to M4 in blue and the wires of M5, M6 and M7 in their own colours over
 a dimmed supply grid, the five SRAM macros outlined with their instance names (the query SRAM west, the four bank
 SRAMs upright under the top edge), and the pin groups labelled on their edges.
