@@ -145,7 +145,8 @@ It overwrote the patch folder and stopped before it wrote a database. The patch 
 layout with the same lines as in the second step. Commit 87ceddf names the change stage's start by its path, and
 in the fourth step the route and final stage, which still took ``FINAL_ODB``, routed and finished the change again
 from the changed layout, whose held nets are equal. Their views came out byte-identical to the committed ones.
-Commit e35b60d names that start by its path as well, and has not been run as a whole.
+Commit e35b60d names that start by its path as well. ``make eco-checks-final`` of the release commit, whose flow
+is that of e35b60d, then redid no stage on the same build (01:12 to 01:28) and passed every check again.
 
 Faults
 ------
@@ -234,4 +235,5 @@ Not run
 - ``signoff run --release``, since ``signoff/pending`` is not empty.
 - A second whole build of release 1.2.1 from an empty build. The views rest on one build of the base and two of the
   change.
-- Commit e35b60d as a whole, after its change to the route's start.
+- ``make signoff`` of e35b60d or of the release commit as a whole. Their flow differs from 3ef7785 only in the start
+  that the change and route stages name, and ``make eco-checks-final`` of the release commit passed.
