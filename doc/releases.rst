@@ -29,8 +29,8 @@ with 28 checks passed and the mutant draw as its only open item. The own checks 
 (``make eco-checks-final``) stopped once in that run, because ``views-compare`` made the change again on its own
 result. They passed in full at commit 87ceddf, which names the change's start by its path, and in which the route
 and final stage ran a second time and wrote views byte-identical to the committed ones. Commit e35b60d names the
-route's start by its path too, and at the release commit the same checks redid no stage and passed. No single uninterrupted ``make signoff`` from an empty build stands behind this
-release.
+route's start by its path too, and at the release commit the same checks redid no stage and passed. No single
+uninterrupted ``make signoff`` from an empty build stands behind this release.
 
 Against release 1.2 no cell was added, removed, moved or resized, 20 nets were routed again, setup at SS moved from
 +8.98 to +8.95 ps, hold at FF from +3.75 to +3.76 ps and shift setup from +102.0 to +94.2 ps, on the core reset
