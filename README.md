@@ -60,7 +60,7 @@ figure of release 1.1 (run r21) to within 2%, and release 1.2.1 holds skew and p
 | 1.0 | 7cb8047 | r17 | SIGNOFF OPEN | outline goal in the locked limits, hold models, mutant stand-in |
 | 1.1 | 3af8044 | r21 | SIGNOFF OPEN | SRAM clock gates, tree and ECO stages for idle power |
 | 1.2 | 076f6ca | r24 | SIGNOFF OPEN | 59 spare groups, hold-clock ECO step, digest of the base layers |
-| 1.2.1 | 3ef7785 | r25 | SIGNOFF OPEN | `ERROR.BAD_ADDRESS` in metal only, RTL assertions held off in shift |
+| 1.2.1 | fe3600a | r25 | SIGNOFF OPEN | `ERROR.BAD_ADDRESS` in metal only, RTL assertions held off in shift |
 
 Each verdict has 28 checks passed and the mutant draw open, so no release is signed off. `doc/releases.rst` gives
 each release's run, figures, and what it closed and left open.
