@@ -333,10 +333,10 @@ Order and acceptance
 Commands execute in the order in which they are accepted. At most one scan is running (streaming, finishing or
 draining), and at most one further descriptor is held.
 
-* A descriptor is accepted when no descriptor is held. It is held. If no scan is running it starts in the second
-  cycle after its acceptance, but not before the post-reset clear has finished, and ``vec_ready`` can rise from the
-  fifth cycle after its acceptance. Otherwise it starts in the cycle after the trailer of the running scan has been accepted at the result port, with
-  ``vec_ready`` able to rise from the fourth cycle after that transfer.
+* A descriptor is accepted when no descriptor is held, and it is held until it starts. It starts in the latest of
+  these cycles: the second cycle after its acceptance, the cycle after the trailer of the running scan (if any) has
+  been accepted at the result port, and the second cycle after the last cycle of the post-reset clear.
+  ``vec_ready`` can rise from the third cycle after the start.
 * A descriptor offered while one is held waits at the port, and the commands behind it wait too. It is accepted at
   the earliest in the second cycle after the trailer of the running scan has been accepted.
 * An illegal descriptor keeps its place in this order, so its trailer follows the trailers of all earlier scans.
@@ -628,11 +628,11 @@ checker must accept either outcome.
        the rule above. An unknown opcode is consumed at once, and it sets ``ERROR.BAD_OPCODE`` before a held
        descriptor starts.
    * - a command during the post-reset clear
-     - A descriptor is accepted and held until the clear has finished, and the commands behind it wait as behind
+     - A descriptor is accepted and held until it starts, and the commands behind it wait as behind
        any held descriptor. The trailer of an illegal descriptor waits for the same. A query load ahead of any
        descriptor proceeds.
    * - a command during a drain
-     - A query load proceeds. A descriptor is held until the trailer has been accepted.
+     - A query load proceeds. A descriptor is accepted and held until it starts.
    * - vector beats of the next scan while the running scan finishes or drains
      - They wait at the port until the next scan starts, after the trailer of the running scan has been accepted.
        A host that holds ``res_ready`` low therefore also holds off the stream.
